@@ -25,10 +25,9 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE :=
 export ABC_CLOCK_PERIOD_IN_PS = 1071.8
 
-# floorplan
-export CORE_UTILIZATION = 52
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN = 2.16
+# floorplan: the outline frozen with the RTL, which the core was sized for at 52% utilization and an aspect of 4:1
+export DIE_AREA = 0 0 308.605 80.391
+export CORE_AREA = 2.16 2.16 306.396 78.03
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

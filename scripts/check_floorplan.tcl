@@ -48,17 +48,12 @@ if {[setting MIN_ROUTING_LAYER] in {M1 M2}} {
 } else {
   fail "MIN_ROUTING_LAYER is '[setting MIN_ROUTING_LAYER]'"
 }
-set utilization_setting [setting CORE_UTILIZATION]
-if {[string is double -strict $utilization_setting] && abs($utilization_setting - 52) <= 1} {
-  pass "core sized at $utilization_setting% utilization"
+set die_setting [setting DIE_AREA]
+set core_setting [setting CORE_AREA]
+if {[llength $die_setting] == 4 && [llength $core_setting] == 4} {
+  pass "outline fixed at die {$die_setting} and core {$core_setting}"
 } else {
-  fail "CORE_UTILIZATION is '$utilization_setting', not 52"
-}
-set aspect_setting [setting CORE_ASPECT_RATIO]
-if {[string is double -strict $aspect_setting] && abs($aspect_setting - 0.25) <= 0.01} {
-  pass "core aspect set to $aspect_setting"
-} else {
-  fail "CORE_ASPECT_RATIO is '$aspect_setting', not 0.25"
+  fail "DIE_AREA '$die_setting' and CORE_AREA '$core_setting' do not fix the outline"
 }
 
 read_db $database
@@ -79,7 +74,7 @@ proc box_um {inst} {
   return [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
 }
 
-# utilization counts cells, taps and macros over the core. At placement the repair buffers add a few points to the 52% that the core was sized for.
+# utilization counts cells, taps and macros over the core. The outline is frozen, so repair buffers and the clock tree raise it above the 52% that the core was sized for.
 set area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -94,10 +89,17 @@ set utilization [expr {100 * $area / ($core_width * $core_height)}]
 if {$unplaced} {
   fail "$unplaced instances are not placed"
 }
-if {$utilization >= 46 && $utilization <= 58} {
-  pass [format "utilization %.1f%% (52%% within 6 points)" $utilization]
+if {$utilization >= 46 && $utilization <= 65} {
+  pass [format "utilization %.1f%% (46 to 65%%)" $utilization]
 } else {
-  fail [format "utilization %.1f%% is not within 6 points of 52%%" $utilization]
+  fail [format "utilization %.1f%% is outside 46 to 65%%" $utilization]
+}
+set die [$block getDieArea]
+set die_area [expr {[$die dx] * [$die dy] / $micron / $micron}]
+if {$die_area <= 24810} {
+  pass [format "die area %.1f um2 (at most 24,810)" $die_area]
+} else {
+  fail [format "die area %.1f um2 is over the 24,810 um2 outline" $die_area]
 }
 set aspect [expr {$core_width / $core_height}]
 if {$aspect >= 3.8 && $aspect <= 4.2} {

@@ -99,3 +99,8 @@ max = 7
 [[goal]]
 figure = "bench_invalidate_all_sync_cycles"
 max = 132
+
+# outline at rtl freeze: 52% starting utilization, core 304.2 by 75.9 um with 2.16 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 24810
