@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: sources synth floorplan place check-place check-floorplan model cts route final signoff ci function early own-checks own-checks-final views
+.PHONY: sources synth floorplan place check-place check-floorplan model ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views
 
 sources:
 	flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -86,6 +86,21 @@ own-checks-final:
 	scripts/vt_share $(FINAL_DATABASE)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(FINAL_DATABASE)
 	scripts/sensor_ir --design $(FINAL_DATABASE) --ir $(SIGNOFF_OUT)/ir
+
+# static drop on a placed or routed database at the power of the last sign-off run; IR_GRID tries another grid script
+IR_DATABASE ?= $(RESULTS_DIR)/3_place.odb
+IR_POWER ?= $(SIGNOFF_OUT)/power/instances.tsv
+IR_OUT ?= build/ir_study
+IR_GRID ?=
+
+ir-study:
+	IR_DATABASE=$(abspath $(IR_DATABASE)) IR_POWER=$(abspath $(IR_POWER)) IR_OUT=$(abspath $(IR_OUT)) IR_GRID=$(IR_GRID) \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init flow/ir_study.tcl
+	scripts/ir_layers $(IR_OUT)
+
+# the feed points of the sign-off configuration, from the M9 straps of the floorplan
+bump-sources:
+	BUMPS_DATABASE=$(RESULTS_DIR)/2_floorplan.odb openroad -exit -no_init flow/bumps.tcl
 
 # hand-off views
 VIEWS_DIR ?= build/views

@@ -7,29 +7,88 @@ synth = "build/flow/results/asap7/martos_tlb/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/martos_tlb/base/6_final.odb"
 gds = "build/flow/results/asap7/martos_tlb/base/6_final.gds"
 
-# bumps: 16 um pads on the M9 straps at a 50 um pitch per rail, one pair over the sensor. Each pad feeds its strap at points 3.5 um apart.
+# bump pads as printed by make bump-sources (flow/bumps.tcl) from the floorplan's M9 straps: 16 um pads at 25 um steps
+# in two rows with the rails alternating, so that each rail has a pad every 50 um, and every M9 strap of a pad's rail
+# under it is fed at points 3.5 um apart. The sensor lies midway between a VSS and a VDD pad.
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["M9", 47.272, 2.660], ["M9", 47.272, 6.160], ["M9", 47.272, 9.660], ["M9", 47.272, 13.160],
-  ["M9", 112.072, 2.660], ["M9", 112.072, 6.160], ["M9", 112.072, 9.660], ["M9", 112.072, 13.160],
-  ["M9", 155.272, 2.660], ["M9", 155.272, 6.160], ["M9", 155.272, 9.660], ["M9", 155.272, 13.160],
-  ["M9", 198.472, 2.660], ["M9", 198.472, 6.160], ["M9", 198.472, 9.660], ["M9", 198.472, 13.160],
-  ["M9", 263.272, 2.660], ["M9", 263.272, 6.160], ["M9", 263.272, 9.660], ["M9", 263.272, 13.160],
-  ["M9", 47.272, 49.160], ["M9", 47.272, 52.660], ["M9", 47.272, 56.160], ["M9", 47.272, 59.660], ["M9", 47.272, 63.160],
-  ["M9", 112.072, 49.160], ["M9", 112.072, 52.660], ["M9", 112.072, 56.160], ["M9", 112.072, 59.660], ["M9", 112.072, 63.160],
-  ["M9", 155.272, 49.160], ["M9", 155.272, 52.660], ["M9", 155.272, 56.160], ["M9", 155.272, 59.660], ["M9", 155.272, 63.160],
-  ["M9", 198.472, 49.160], ["M9", 198.472, 52.660], ["M9", 198.472, 56.160], ["M9", 198.472, 59.660], ["M9", 198.472, 63.160],
-  ["M9", 263.272, 49.160], ["M9", 263.272, 52.660], ["M9", 263.272, 56.160], ["M9", 263.272, 59.660], ["M9", 263.272, 63.160],
+  ["M9", 10.972, 3.000], ["M9", 10.972, 6.500], ["M9", 10.972, 10.000], ["M9", 10.972, 13.500],
+  ["M9", 10.972, 17.000], ["M9", 16.972, 3.000], ["M9", 16.972, 6.500], ["M9", 16.972, 10.000],
+  ["M9", 16.972, 13.500], ["M9", 16.972, 17.000], ["M9", 22.972, 3.000], ["M9", 22.972, 6.500],
+  ["M9", 22.972, 10.000], ["M9", 22.972, 13.500], ["M9", 22.972, 17.000], ["M9", 64.972, 3.000],
+  ["M9", 64.972, 6.500], ["M9", 64.972, 10.000], ["M9", 64.972, 13.500], ["M9", 64.972, 17.000],
+  ["M9", 70.972, 3.000], ["M9", 70.972, 6.500], ["M9", 70.972, 10.000], ["M9", 70.972, 13.500],
+  ["M9", 70.972, 17.000], ["M9", 112.972, 3.000], ["M9", 112.972, 6.500], ["M9", 112.972, 10.000],
+  ["M9", 112.972, 13.500], ["M9", 112.972, 17.000], ["M9", 118.972, 3.000], ["M9", 118.972, 6.500],
+  ["M9", 118.972, 10.000], ["M9", 118.972, 13.500], ["M9", 118.972, 17.000], ["M9", 160.972, 3.000],
+  ["M9", 160.972, 6.500], ["M9", 160.972, 10.000], ["M9", 160.972, 13.500], ["M9", 160.972, 17.000],
+  ["M9", 166.972, 3.000], ["M9", 166.972, 6.500], ["M9", 166.972, 10.000], ["M9", 166.972, 13.500],
+  ["M9", 166.972, 17.000], ["M9", 172.972, 3.000], ["M9", 172.972, 6.500], ["M9", 172.972, 10.000],
+  ["M9", 172.972, 13.500], ["M9", 172.972, 17.000], ["M9", 214.972, 3.000], ["M9", 214.972, 6.500],
+  ["M9", 214.972, 10.000], ["M9", 214.972, 13.500], ["M9", 214.972, 17.000], ["M9", 220.972, 3.000],
+  ["M9", 220.972, 6.500], ["M9", 220.972, 10.000], ["M9", 220.972, 13.500], ["M9", 220.972, 17.000],
+  ["M9", 262.972, 3.000], ["M9", 262.972, 6.500], ["M9", 262.972, 10.000], ["M9", 262.972, 13.500],
+  ["M9", 262.972, 17.000], ["M9", 268.972, 3.000], ["M9", 268.972, 6.500], ["M9", 268.972, 10.000],
+  ["M9", 268.972, 13.500], ["M9", 268.972, 17.000], ["M9", 40.972, 48.000], ["M9", 40.972, 51.500],
+  ["M9", 40.972, 55.000], ["M9", 40.972, 58.500], ["M9", 40.972, 62.000], ["M9", 46.972, 48.000],
+  ["M9", 46.972, 51.500], ["M9", 46.972, 55.000], ["M9", 46.972, 58.500], ["M9", 46.972, 62.000],
+  ["M9", 88.972, 48.000], ["M9", 88.972, 51.500], ["M9", 88.972, 55.000], ["M9", 88.972, 58.500],
+  ["M9", 88.972, 62.000], ["M9", 94.972, 48.000], ["M9", 94.972, 51.500], ["M9", 94.972, 55.000],
+  ["M9", 94.972, 58.500], ["M9", 94.972, 62.000], ["M9", 136.972, 48.000], ["M9", 136.972, 51.500],
+  ["M9", 136.972, 55.000], ["M9", 136.972, 58.500], ["M9", 136.972, 62.000], ["M9", 142.972, 48.000],
+  ["M9", 142.972, 51.500], ["M9", 142.972, 55.000], ["M9", 142.972, 58.500], ["M9", 142.972, 62.000],
+  ["M9", 148.972, 48.000], ["M9", 148.972, 51.500], ["M9", 148.972, 55.000], ["M9", 148.972, 58.500],
+  ["M9", 148.972, 62.000], ["M9", 184.972, 48.000], ["M9", 184.972, 51.500], ["M9", 184.972, 55.000],
+  ["M9", 184.972, 58.500], ["M9", 184.972, 62.000], ["M9", 190.972, 48.000], ["M9", 190.972, 51.500],
+  ["M9", 190.972, 55.000], ["M9", 190.972, 58.500], ["M9", 190.972, 62.000], ["M9", 196.972, 48.000],
+  ["M9", 196.972, 51.500], ["M9", 196.972, 55.000], ["M9", 196.972, 58.500], ["M9", 196.972, 62.000],
+  ["M9", 238.972, 48.000], ["M9", 238.972, 51.500], ["M9", 238.972, 55.000], ["M9", 238.972, 58.500],
+  ["M9", 238.972, 62.000], ["M9", 244.972, 48.000], ["M9", 244.972, 51.500], ["M9", 244.972, 55.000],
+  ["M9", 244.972, 58.500], ["M9", 244.972, 62.000], ["M9", 286.972, 48.000], ["M9", 286.972, 51.500],
+  ["M9", 286.972, 55.000], ["M9", 286.972, 58.500], ["M9", 286.972, 62.000], ["M9", 292.972, 48.000],
+  ["M9", 292.972, 51.500], ["M9", 292.972, 55.000], ["M9", 292.972, 58.500], ["M9", 292.972, 62.000],
+  ["M9", 298.972, 48.000], ["M9", 298.972, 51.500], ["M9", 298.972, 55.000], ["M9", 298.972, 58.500],
+  ["M9", 298.972, 62.000],
 ]
 sources.VSS = [
-  ["M9", 152.072, 2.660], ["M9", 152.072, 6.160], ["M9", 152.072, 9.660], ["M9", 152.072, 13.160],
-  ["M9", 22.472, 24.160], ["M9", 22.472, 27.660], ["M9", 22.472, 31.160], ["M9", 22.472, 34.660], ["M9", 22.472, 38.160],
-  ["M9", 87.272, 24.160], ["M9", 87.272, 27.660], ["M9", 87.272, 31.160], ["M9", 87.272, 34.660], ["M9", 87.272, 38.160],
-  ["M9", 130.472, 24.160], ["M9", 130.472, 27.660], ["M9", 130.472, 31.160], ["M9", 130.472, 34.660], ["M9", 130.472, 38.160],
-  ["M9", 173.672, 24.160], ["M9", 173.672, 27.660], ["M9", 173.672, 31.160], ["M9", 173.672, 34.660], ["M9", 173.672, 38.160],
-  ["M9", 216.872, 24.160], ["M9", 216.872, 27.660], ["M9", 216.872, 31.160], ["M9", 216.872, 34.660], ["M9", 216.872, 38.160],
-  ["M9", 281.672, 24.160], ["M9", 281.672, 27.660], ["M9", 281.672, 31.160], ["M9", 281.672, 34.660], ["M9", 281.672, 38.160],
+  ["M9", 37.972, 3.000], ["M9", 37.972, 6.500], ["M9", 37.972, 10.000], ["M9", 37.972, 13.500],
+  ["M9", 37.972, 17.000], ["M9", 43.972, 3.000], ["M9", 43.972, 6.500], ["M9", 43.972, 10.000],
+  ["M9", 43.972, 13.500], ["M9", 43.972, 17.000], ["M9", 85.972, 3.000], ["M9", 85.972, 6.500],
+  ["M9", 85.972, 10.000], ["M9", 85.972, 13.500], ["M9", 85.972, 17.000], ["M9", 91.972, 3.000],
+  ["M9", 91.972, 6.500], ["M9", 91.972, 10.000], ["M9", 91.972, 13.500], ["M9", 91.972, 17.000],
+  ["M9", 97.972, 3.000], ["M9", 97.972, 6.500], ["M9", 97.972, 10.000], ["M9", 97.972, 13.500],
+  ["M9", 97.972, 17.000], ["M9", 139.972, 3.000], ["M9", 139.972, 6.500], ["M9", 139.972, 10.000],
+  ["M9", 139.972, 13.500], ["M9", 139.972, 17.000], ["M9", 145.972, 3.000], ["M9", 145.972, 6.500],
+  ["M9", 145.972, 10.000], ["M9", 145.972, 13.500], ["M9", 145.972, 17.000], ["M9", 187.972, 3.000],
+  ["M9", 187.972, 6.500], ["M9", 187.972, 10.000], ["M9", 187.972, 13.500], ["M9", 187.972, 17.000],
+  ["M9", 193.972, 3.000], ["M9", 193.972, 6.500], ["M9", 193.972, 10.000], ["M9", 193.972, 13.500],
+  ["M9", 193.972, 17.000], ["M9", 235.972, 3.000], ["M9", 235.972, 6.500], ["M9", 235.972, 10.000],
+  ["M9", 235.972, 13.500], ["M9", 235.972, 17.000], ["M9", 241.972, 3.000], ["M9", 241.972, 6.500],
+  ["M9", 241.972, 10.000], ["M9", 241.972, 13.500], ["M9", 241.972, 17.000], ["M9", 247.972, 3.000],
+  ["M9", 247.972, 6.500], ["M9", 247.972, 10.000], ["M9", 247.972, 13.500], ["M9", 247.972, 17.000],
+  ["M9", 289.972, 3.000], ["M9", 289.972, 6.500], ["M9", 289.972, 10.000], ["M9", 289.972, 13.500],
+  ["M9", 289.972, 17.000], ["M9", 295.972, 3.000], ["M9", 295.972, 6.500], ["M9", 295.972, 10.000],
+  ["M9", 295.972, 13.500], ["M9", 295.972, 17.000], ["M9", 13.972, 48.000], ["M9", 13.972, 51.500],
+  ["M9", 13.972, 55.000], ["M9", 13.972, 58.500], ["M9", 13.972, 62.000], ["M9", 19.972, 48.000],
+  ["M9", 19.972, 51.500], ["M9", 19.972, 55.000], ["M9", 19.972, 58.500], ["M9", 19.972, 62.000],
+  ["M9", 61.972, 48.000], ["M9", 61.972, 51.500], ["M9", 61.972, 55.000], ["M9", 61.972, 58.500],
+  ["M9", 61.972, 62.000], ["M9", 67.972, 48.000], ["M9", 67.972, 51.500], ["M9", 67.972, 55.000],
+  ["M9", 67.972, 58.500], ["M9", 67.972, 62.000], ["M9", 73.972, 48.000], ["M9", 73.972, 51.500],
+  ["M9", 73.972, 55.000], ["M9", 73.972, 58.500], ["M9", 73.972, 62.000], ["M9", 115.972, 48.000],
+  ["M9", 115.972, 51.500], ["M9", 115.972, 55.000], ["M9", 115.972, 58.500], ["M9", 115.972, 62.000],
+  ["M9", 121.972, 48.000], ["M9", 121.972, 51.500], ["M9", 121.972, 55.000], ["M9", 121.972, 58.500],
+  ["M9", 121.972, 62.000], ["M9", 163.972, 48.000], ["M9", 163.972, 51.500], ["M9", 163.972, 55.000],
+  ["M9", 163.972, 58.500], ["M9", 163.972, 62.000], ["M9", 169.972, 48.000], ["M9", 169.972, 51.500],
+  ["M9", 169.972, 55.000], ["M9", 169.972, 58.500], ["M9", 169.972, 62.000], ["M9", 211.972, 48.000],
+  ["M9", 211.972, 51.500], ["M9", 211.972, 55.000], ["M9", 211.972, 58.500], ["M9", 211.972, 62.000],
+  ["M9", 217.972, 48.000], ["M9", 217.972, 51.500], ["M9", 217.972, 55.000], ["M9", 217.972, 58.500],
+  ["M9", 217.972, 62.000], ["M9", 223.972, 48.000], ["M9", 223.972, 51.500], ["M9", 223.972, 55.000],
+  ["M9", 223.972, 58.500], ["M9", 223.972, 62.000], ["M9", 259.972, 48.000], ["M9", 259.972, 51.500],
+  ["M9", 259.972, 55.000], ["M9", 259.972, 58.500], ["M9", 259.972, 62.000], ["M9", 265.972, 48.000],
+  ["M9", 265.972, 51.500], ["M9", 265.972, 55.000], ["M9", 265.972, 58.500], ["M9", 265.972, 62.000],
+  ["M9", 271.972, 48.000], ["M9", 271.972, 51.500], ["M9", 271.972, 55.000], ["M9", 271.972, 58.500],
+  ["M9", 271.972, 62.000],
 ]
 
 [[mode]]
