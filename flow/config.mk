@@ -34,6 +34,10 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
+# repair aims 15% inside the slew and capacitance limits, because extraction after routing adds to the placement estimates (scan_en pins rose to 337 ps of 320).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # placement
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl

@@ -19,3 +19,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
 export CONSTRAINTS_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# detailed routing cost 33 ps of setup against the global-route estimate in the first pass, so repair aims 20 ps beyond zero
+export SETUP_SLACK_MARGIN = 20

@@ -36,4 +36,4 @@ stage floorplan '2_*' flow/scan_flops.tcl flow/macros.tcl flow/tapcell.tcl flow/
 stage place '3_*' flow/pins.tcl flow/scan_chains.tcl flow/supplies.tcl
 stage cts '4_*' flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 stage route '5_*' flow/route.mk
-stage final '6_*' flow/final_rc.tcl
+stage final '6_*' flow/final_rc.tcl flow/final_eco.tcl
