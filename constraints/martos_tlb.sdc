@@ -55,14 +55,26 @@ set_port_budget {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] 
 set_port_budget {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]} $core_outside 535.9
 set_port_budget {scan_in[7] scan_out[7]} $apb_outside 5000
 
-# the resets assert asynchronously and are released through reset synchronizers. Each is bounded to one period of its clock so that every synchronizer clear, and in test mode every bypassed reset, sees it within a cycle.
+# rst_n asserts asynchronously and is released through the core reset synchronizer. One core period bounds it so that the synchronizer's clear, and in test mode every bypassed reset, sees it within a cycle.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 1071.8
+
+# rst_n is an asynchronous input with no clock of its own, so it has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
+
+# presetn asserts asynchronously and is released through the APB reset synchronizer. One APB period bounds it for the same reason as rst_n.
 set_max_delay -ignore_clock_latency -from [get_ports presetn] 10000
+
+# presetn has no clock of its own either, so it has no hold requirement.
 set_false_path -hold -from [get_ports presetn]
 
-# crossings between clk and pclk go through two-flop synchronizers or carry data held by a synchronized handshake. The bound keeps the bits of a crossing within one core period of each other.
+# clk to pclk crossings go through two-flop synchronizers or carry data held by a synchronized handshake. One core period keeps the bits of a crossing within a cycle of each other.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1071.8
+
+# clk and pclk are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# pclk to clk crossings are bounded like clk to pclk.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 1071.8
+
+# pclk to clk has no hold check, as in the other direction.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
