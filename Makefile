@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: sources synth floorplan place check-place check-floorplan model ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views
+.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views
 
 sources:
 	flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -48,6 +48,11 @@ CHECK_CONFIG ?= flow/config.mk
 check-floorplan:
 	DATABASE=$(CHECK_DATABASE) CONFIG=$(CHECK_CONFIG) \
 		openroad -exit -no_init scripts/check_floorplan.tcl
+
+FORMAL_OUT ?= build/formal
+
+formal:
+	tests/formal/run.sh $(FORMAL_OUT)
 
 model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
@@ -144,4 +149,4 @@ own-checks: place
 	scripts/vt_share $(RESULTS_DIR)/3_place.odb
 	scripts/scan_shift $(RESULTS_DIR)/3_place.odb
 
-ci: function place check-floorplan early own-checks
+ci: function formal place check-floorplan early own-checks

@@ -192,6 +192,11 @@ command = "scripts/xcheck"
 says = "xcheck: FAIL if_req_ready is 0000000x"
 
 [[fault]]
+patch = "tests/cases/formal_id_read_both_ports.patch"
+command = "tests/formal/run.sh build/formal_fault"
+says = "FAIL arbiter"
+
+[[fault]]
 name = "scan_enable_cut"
 build = "openroad -exit -no_init tests/cases/cut_scan_pin.tcl"
 command = "scripts/scan_shift"
