@@ -80,6 +80,13 @@ class Check:
                 self.fail(f"kit model {path} does not exist")
         return paths
 
+    # both benches take the ports and the instance of the design from one included file
+    def bench_include(self):
+        ports = ROOT / "scripts/martos_tlb_ports.svh"
+        if not ports.is_file():
+            self.fail("scripts/martos_tlb_ports.svh does not exist")
+        return ["-I", ports.parent]
+
     # the stimulus package of a model is compiled ahead of the model
     def macro_models(self, design):
         models = []
