@@ -64,6 +64,7 @@
       "+test=parity",
       "+test=core_reset",
       "+test=apb_reset",
+      "+test=scan_mode",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

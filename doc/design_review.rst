@@ -103,3 +103,30 @@ Second review
      - medium
      - ``fab_sync`` is a level held until ``fab_sync_ack``, which stays high until ``fab_sync`` falls. A new sync may be raised only once the acknowledge is low.
      - ``test=invalidate`` (handshake) and ``test=core_reset`` (sync across a reset).
+
+Micro-TLB refill drop
+---------------------
+
+A micro-TLB drops a refill when a valid entry of the same address space already translates its page ("Martos-TLB specification", Micro-TLB). The change was reviewed against that section, Purge and refill, and the rows of "Martos-TLB interface", Requests that meet, by cases worked cycle by cycle. Each case was then written as a testbench case and run on the RTL at commit ab59143 in a private copy of the testbench built as sign-off builds it (Verilator 5.046, because Icarus Verilog 13 does not parse the testbench's classes). The cases are now part of ``tb/martos_tlb_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The data micro-TLB is empty. ``ls0`` requests P at edges 0 and 1, and ``ls1`` requests S in the other bank at edge 1. P is written at edge 6. The second P and S are looked up together and both refill in the cycle that ends at edge 7. ``ls0`` is chosen first and then dropped as a duplicate of the entry written at edge 6, so nothing is written. S is lost, and its next access misses the micro-TLB again. The interface row for two refills in one cycle says that one is written.
+     - low
+     - Exclude a duplicate from the port choice, so that S is written. This passes every refill case on a copy of the RTL, but it puts the duplicate compare ahead of the port select in the entry clock-gate enables, whose paths already miss setup after routing. Not applied yet: the RTL change waits for a timing run of that path. The loss is one extra second-level lookup for S, never a wrong translation.
+     - ``refill_duplicate_beside_new_page`` in ``test=latency``. It fails on the current RTL and stays in as a listed miss.
+   * - 17
+     - Variable-size entry 29 maps 4 KB at 0xE0A00000, and entry 30 maps 64 KB at the same base (overlapping entries, which is a software error). Entry 29 is held, and a miss at 0xE0A01000 refills entry 30. If "its EPN" means the entry's base page, the held 4 KB entry translates it and the refill is dropped. Then 0xE0A01000 misses the micro-TLB on every access. The plan does not say which EPN is compared.
+     - low
+     - The specification now states that the refill's page is the request's EA[31:12], compared under each held entry's own mask. The RTL already does this.
+     - ``refill_overlapping_sizes`` in ``test=variable_size``. It passes on the current RTL and fails on a copy that also applies the refill's mask.
+
+The other cases were worked through and found sound, and they pass on the current RTL. Every response also matched the reference model. If one port issues P, Q and P, only the first P is written. The same holds for ``ls0`` P followed by ``ls1`` Q and P, and for two 4 KB pages of one 64 KB variable-size entry when one of them also has a set-associative entry. In each of these cases Q is still held, and P is evicted, after one fewer new page than the micro-TLB has entries. When both data ports miss P at one edge, or hit one 64 KB entry from opposite banks in one cycle, one entry is written and it serves both ports. The same EA in address spaces 0 and 1 keeps two entries, in either order, on the fetch port and on the data ports. In the sweeps, two misses of one page are in flight at offsets from -4 to 10 cycles around a change. The changes are a set-associative rewrite, a rewrite of a 64 KB variable-size entry to 4 KB, a PID0 move between two entries of one page with other IDs, a PID rewrite, local and fabric invalidations of a neighbouring page, and a local invalidation of the page itself. In none of these sweeps was a stale translation answered after the change completed. The page's next refill was always kept, and no request was left unanswered. A 4 KB refill under a held 64 KB entry is dropped. After that the 64 KB entry answers the 4 KB page, which the overlap rule accepts. Each case fails on at least one copy of the RTL that has a matching fault. The faults are no drop, a drop that ignores the address space, a drop that ignores the valid bit, and a refill that ignores the fresh bit. Three parts catch none of these faults, because a duplicate written right after its original leaves the same pages held at every later step. They are the same-edge miss, the same-cycle pair and the 4 KB refill under a held 64 KB entry, and they check only the answers and the later hits. The timing of the duplicate compare was not reviewed.

@@ -182,7 +182,7 @@ A micro-TLB (``micro_tlb``) is fully associative and held in flip-flops. Each en
 
 A lookup matches an entry when it is valid, its TS equals the address space bit and EA[31:12] equals the EPN in every bit that the mask leaves clear. The lowest matching entry index answers, and the result is always one whole entry, also when entries overlap. The page offset bits of the RPN are merged from the EA for every entry beside the compare, and the answering entry is selected by a prefix OR over the match vector followed by an AND-OR mux. ``lookup_hit`` is ``lookup_valid`` and any match.
 
-A refill is written at the edge at the end of its cycle. Of several refills in one cycle, the lowest port index is taken and the others are dropped. A refill is also dropped when a valid entry of the same address space already translates its EPN, because several misses of one page that are in flight together would otherwise fill several entries with the same page and evict others. A taken refill is written into the entry named by a round-robin victim pointer, which then advances. ``purge`` clears every valid bit at the next edge, and a refill in that cycle is not written. Entry fields load through one ``clock_gate`` per entry, and the port's request, slot and miss registers through their own gates.
+A refill is written at the edge at the end of its cycle. Of several refills in one cycle, the lowest port index is taken and the others are dropped. A refill is also dropped when a valid entry of the same address space already translates its page (the request's EA[31:12], compared under the held entry's own size mask), because several misses of one page that are in flight together would otherwise fill several entries with the same page and evict others. A taken refill is written into the entry named by a round-robin victim pointer, which then advances. ``purge`` clears every valid bit at the next edge, and a refill in that cycle is not written. Entry fields load through one ``clock_gate`` per entry, and the port's request, slot and miss registers through their own gates.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -656,17 +656,19 @@ The top-level testbench ``martos_tlb_tb`` drives every port of one ``martos_tlb`
    * - ``bank_lookups``
      - ``ls0`` missing into bank 0 and ``ls1`` into bank 1 on every request; measures ``bank_lookups_per_kcycle``
    * - ``latency``
-     - hit, refill and miss latencies without contention, and invalidate-all to sync acknowledge
+     - hit, refill and miss latencies without contention, invalidate-all to sync acknowledge, and the micro-TLB refill drop from one port and from two
    * - ``instructions``
      - every opcode, register and error case, both arrays, backpressure, and three ports missing before a handler sequence
    * - ``invalidate``
-     - invalidations and syncs from both ports, lookups racing each change, the sync fence in every port, and the four protocol model counterexamples at their edges
+     - invalidations and syncs from both ports, lookups racing each change, the sync fence in every port, the four protocol model counterexamples at their edges, and refills racing entry writes, PID changes and purges
    * - ``variable_size``
-     - all page sizes, paired variable-size hits, overlapping entries and the double-hit log
+     - all page sizes, paired variable-size hits, overlapping entries, refills of overlapping pages and the double-hit log
    * - ``parity``
-     - injected tag, data and 32x46 errors, and a good protected entry over a bad way
+     - injected tag, data and 32x46 errors, a good protected entry over a bad way, two errors in one cycle, and both log counters at saturation
    * - ``core_reset``, ``apb_reset``
-     - each reset alone in traffic, with an access in the first cycle after it
+     - each reset alone in traffic, with an access in the first cycle after it, and the sensor's start timing and trim
+   * - ``scan_mode``
+     - ``scan_en`` and ``test_mode`` at the ports under reset, and leaving reset in ``test_mode``
    * - ``random``
      - constrained-random traffic on all ports (``+seed=1`` and ``+seed=2``)
 
@@ -680,7 +682,15 @@ The model keeps every state of the arrays and registers that an outstanding requ
 * With overlapping entries, any one matching entry's whole translation is accepted.
 * The fields of an entry that an invalidation matched are undefined, and the first read-back of them is taken as their value.
 
-The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. Two parity errors in one cycle (one in each bank), a bad data half in a word with V clear, and counter saturation at 0xFFFF are not modelled or tested, nor are the trim value at the sensor pins and scan mode. Each counterexample of the protocol models is a case in the ``invalidate`` run. The case of an entry write inside a by-address invalidation's read-to-clear window accepts the write at edges 0 to 3 after the invalidation, and it fails on a copy of the design that lets entry writes into the window.
+The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. When the lookups of both banks reach M at one edge and both find an error, PARITY_COUNT goes up by one and PARITY_LOG takes bank 0's error, whichever port issued it, and ``exc_parity`` is high for the one cycle of their miss responses. A bad data half in a word with V clear is not reported, because the word cannot match. A stream of 65,538 lookups, each hitting both arrays beside a way with a bad tag half, brings PARITY_COUNT and DHIT_COUNT to 0xFFFF, where they stay while PARITY_LOG and DHIT_EA follow the last event. The counters are driven there by traffic, because the testbench does not reach inside the design.
+
+The ``apb_reset`` run follows a start write (ending at edge C) directly with a read of SENSOR_CODES, which must return the previous codes. The sensor model's codes are changed just after C and again just after C+1, so the captured codes show that the sensor sampled ``start`` at C+1. The sensor model records the ``trim`` value at its pins whenever it samples ``start`` high, and counts those edges. After each start write the run checks that the sensor saw exactly one start, with the trim value just written to SENSOR_CTRL. The testbench reads these records from the sensor model and does not reach inside the design.
+
+The ``scan_mode`` run raises ``scan_en`` and then ``test_mode`` with both resets asserted, and checks that ``scan_out`` stays low while ``test_mode`` is low and that every ready output stays low. Because the reset synchronizers pass the raw resets in ``test_mode``, the run expects the ready outputs to rise at edge 131 after ``rst_n`` is released, two edges before the functional 133, and an APB-side transfer set up one edge after ``presetn`` rises to take no wait state. What the other ports do during scan shift is not specified for the RTL, and clock gates that pass their clock under ``scan_en`` are seen only by the scan shift check on the placed netlist.
+
+Two runs fail on the RTL and stay in as listed misses (tb/pending). In ``latency``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). In ``scan_mode``, the ready outputs rise at edge 132 instead of 131. While they fail, sign-off's mutant and coverage checks do not run.
+
+Each counterexample of the protocol models is a case in the ``invalidate`` run. The case of an entry write inside a by-address invalidation's read-to-clear window accepts the write at edges 0 to 3 after the invalidation, and it fails on a copy of the design that lets entry writes into the window.
 
 One control mutant of sign-off's draw survives: ``~compare_tag_as`` stuck at 0 in the second search port of the variable-size array. ``compare_tag_as`` is low only for an invalidation by ID, whose walk searches through the first port alone, so the second port never sees it low while it searches, and no test can tell the mutant apart. This is proven by ``make formal`` (``tests/formal/run.sh``, SymbiYosys with yosys-smtbmc and Yices), which asserts that ``compare_tag_as`` is high in every cycle in which the second port's ``search_valid`` is high, on every trace that starts in reset. The property is 1-inductive on the arbiter's a-stage registers. It closes by k-induction at depth 4 on the lookup arbiter with all of its inputs free (about 1 s), and again on martos_tlb with both clocks free and with the SRAM macros, the clock-gate cells and the sensor replaced by cells whose outputs are free (depth 4, two clock cycles, about 10 s). A cover on the arbiter reaches both a second-port search and a first-port search with ``compare_tag_as`` low, two cycles after reset. No cover is run on martos_tlb, where the reset walk keeps both ports idle for more than 128 cycles. The mutated term equals the original while ``compare_tag_as`` is high, so the mutant is equivalent from the first reset on. Sign-off keeps it as a survivor because its own equivalence attempt ran out of time. The ``invalidate`` run carries a by-ID invalidation whose address and space are those of an entry that must survive, which catches the same mutation in the first port.
 

@@ -1,9 +1,7 @@
 module thermal_droop_sensor (
   input  logic       clk,
   input  logic       start,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0] trim,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0] temp_code,
   output logic [9:0] droop_code
 );
@@ -24,6 +22,8 @@ module thermal_droop_sensor (
     if (start) begin
       temp_code <= #400ps temp_code_next;
       droop_code <= #400ps droop_code_next;
+      trim_at_start = trim;
+      starts++;
     end
   end
 

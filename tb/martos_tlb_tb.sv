@@ -298,6 +298,7 @@ module martos_tlb_tb;
   int reset_edges;
   int release_edge;
   bit waiting_ready[5];
+  int ready_rise[5];
 
   logic [31:0] sensor_trim;
   logic [31:0] alarm_limits;
@@ -643,6 +644,7 @@ module martos_tlb_tb;
         check(cycle - release_edge >= WALK_CYCLES,
               $sformatf("ready %0d rose %0d cycles after rst_n was released, before the reset walk could end", index, cycle - release_edge));
         waiting_ready[index] = 1'b0;
+        ready_rise[index] = cycle - release_edge;
       end
     end
     for (int port = 0; port < 3; port++) begin
@@ -764,7 +766,7 @@ module martos_tlb_tb;
         release_edge = cycle;
       end
 
-      check(scan_out == 8'h00, $sformatf("scan_out %02h in functional mode", scan_out));
+      if (!test_mode) check(scan_out == 8'h00, $sformatf("scan_out %02h while test_mode is low", scan_out));
 
       // a response presented in the first cycle of fab_sync_ack, or beside the response of instruction 6,
       // counts as after the sync, so the sync is committed before the responses are checked
@@ -906,6 +908,11 @@ module martos_tlb_tb;
   int apb_wait_states;
   logic [31:0] apb_read_data;
   logic apb_error;
+  bit apb_follow;
+  bit apb_follow_write;
+  logic [11:0] apb_follow_address;
+  logic [31:0] apb_follow_data;
+  int apb_follow_edge;
 
   always @(posedge pclk) begin
     pclk_edges++;
@@ -941,7 +948,19 @@ module martos_tlb_tb;
         end else begin
           apb_wait_states++;
         end
-        if (!presetn || apb_pready || apb_wait_states == -2) begin
+        if (presetn && apb_pready && apb_follow) begin
+          // back to back: the next setup phase starts in the cycle after this access phase
+          apb_follow = 1'b0;
+          apb_follow_edge = pclk_edges;
+          apb_setup_edge = pclk_edges + 1;
+          apb_address_request = apb_follow_address;
+          apb_penable <= 1'b0;
+          apb_pwrite <= apb_follow_write;
+          apb_paddr <= apb_follow_address;
+          apb_pwdata <= apb_follow_data;
+          apb_phase = 1;
+          apb_completed++;
+        end else if (!presetn || apb_pready || apb_wait_states == -2) begin
           apb_psel <= 1'b0;
           apb_penable <= 1'b0;
           apb_phase = 0;
@@ -1193,8 +1212,9 @@ module martos_tlb_tb;
     endfunction
 
     // the apb side leaves reset at the second pclk edge after presetn is sampled high, and a transfer
-    // set up before then takes one or two wait states
+    // set up before then takes one or two wait states. test_mode passes presetn straight through
     function automatic bit apb_wait_ok(int wait_states);
+      if (test_mode) return wait_states == 0;
       if (apb_setup_edge < presetn_high_edge + 2) return wait_states == 1 || wait_states == 2;
       if (apb_setup_edge == presetn_high_edge + 2) return wait_states >= 0 && wait_states <= 2;
       return wait_states == 0;
@@ -1450,6 +1470,12 @@ module martos_tlb_tb;
       for (int port = 0; port < 3; port++) begin
         expect_miss(port, pages[port] + 32'h30, 1'b0);
       end
+
+      install_refill_entries();
+      refill_one_page_one_port();
+      refill_one_page_two_ports();
+      refill_duplicate_beside_new_page();
+      refill_other_space();
     endtask
 
     // instruction port, assist registers and entries of both arrays
@@ -1832,6 +1858,10 @@ module martos_tlb_tb;
       entry_write_in_clear_window();
       refill_before_last_write();
       two_purges_in_flight();
+      install_refill_entries();
+      refill_across_entry_rewrite();
+      refill_across_pid_change();
+      refill_across_purge();
     endtask
 
     task automatic settle();
@@ -2209,6 +2239,9 @@ module martos_tlb_tb;
         write_variable(index, 32'hC000_0000, 4'd1, 1'b0, 8'h00, 24'h0, attributes(4'b0, 5'b0, 6'b0), 1'b0, 1'b0);
       end
 
+      install_refill_entries();
+      refill_overlapping_sizes();
+
       // double hit in both arrays, logged over APB
       write_set_assoc(32'hD000_5000, 2, 1'b0, 8'h00, 24'h0D0005, attributes(4'b0000, 5'b00000, 6'b000011));
       write_variable(24, 32'hD000_4000, 4'd2, 1'b0, 8'h00, 24'h0E0004, attributes(4'b0000, 5'b00100, 6'b001111));
@@ -2380,6 +2413,128 @@ module martos_tlb_tb;
       write_set_assoc(32'h8800_3000, 4, 1'b0, 8'h00, 24'h088003, attributes(4'b0000, 5'b00000, 6'b000011));
       expect_hit(LOAD_STORE_0, 32'h8800_3000, 1'b0, 24'h088003, attributes(4'b0000, 5'b00000, 6'b000011));
       expect_logs();
+
+      data_half_with_v_clear();
+      two_errors_in_one_cycle();
+      log_saturation();
+    endtask
+
+    // a bad data half in a word with V clear is not reported, because the word cannot match
+    task automatic data_half_with_v_clear();
+      int exceptions;
+      exceptions = parity_exceptions;
+      write_config(32'h5);
+      write_set_assoc(32'h9104_6000, 2, 1'b0, 8'h00, 24'h091046, attributes(4'b0000, 5'b00000, 6'b000011), 1'b0);
+      expect_array_miss(LOAD_STORE_0, 32'h9104_6010, 1'b0);
+      note_lookup(32'h9104_6010, 1'b0);
+      expect_logs();
+      expect_array_miss(FETCH, 32'h9104_6FF0, 1'b0);
+      note_lookup(32'h9104_6FF0, 1'b0);
+      expect_logs();
+      search(32'h9104_6020, 1'b0, 8'h00);
+      current().note_lookup(32'h9104_6020, current().lookup(32'h9104_6020, 1'b0, 1'b1));
+      expect_logs();
+      check(parity_exceptions == exceptions, "exc_parity rose for a bad data half in a word with V clear");
+    endtask
+
+    // ls0 and ls1 miss into opposite banks in one cycle. pair 0 and 1 read a bad tag half in both banks,
+    // from either port, and pair 2 in bank 1 alone
+    task automatic two_errors_in_one_cycle();
+      logic [31:0] bank0_ea;
+      logic [31:0] bank1_ea;
+      int bank0_port;
+      int bank1_port;
+      int exceptions;
+
+      write_config(32'h3);
+      write_set_assoc(32'h9502_4000, 5, 1'b0, 8'h00, 24'h095024, attributes(4'b0000, 5'b00000, 6'b000011));
+      write_config(32'h3);
+      write_set_assoc(32'h9503_5000, 3, 1'b0, 8'h00, 24'h095035, attributes(4'b0000, 5'b00000, 6'b000011));
+
+      for (int pair = 0; pair < 3; pair++) begin
+        bank0_ea = (pair == 2 ? 32'h9402_6000 : 32'h9402_4000) + 32'(pair * 16);
+        bank1_ea = 32'h9403_5000 + 32'(pair * 16);
+        bank0_port = pair == 1 ? LOAD_STORE_1 : LOAD_STORE_0;
+        bank1_port = pair == 1 ? LOAD_STORE_0 : LOAD_STORE_1;
+        apb_write(APB_PARITY_COUNT, 32'h0);
+        current().parity_count = '0;
+        current().parity_log = '0;
+        settle();
+
+        exceptions = parity_exceptions;
+        send(bank0_port, bank0_ea, 1'b0);
+        send(bank1_port, bank1_ea, 1'b0);
+        wait_ports();
+        check(ports[bank0_port].last_accept_cycle == ports[bank1_port].last_accept_cycle
+              && ports[bank0_port].last_response.load_edge == ports[bank1_port].last_response.load_edge
+              && ports[bank0_port].last_response.latency == 6,
+              $sformatf("pair %0d: the lookups of %08h and %08h did not share their cycles", pair, bank0_ea, bank1_ea));
+        current().note_lookup_pair(bank0_ea, current().translate(bank0_ea, 1'b0), bank1_ea, current().translate(bank1_ea, 1'b0));
+        check(current().parity_count == 16'd1, "the model counted other than one parity event for the pair");
+        expect_logs();
+        check(parity_exceptions == exceptions + 1, $sformatf("pair %0d: exc_parity was high for %0d cycles, not 1", pair,
+                                                             parity_exceptions - exceptions));
+      end
+    endtask
+
+    // both counters stop at 0xFFFF. every lookup of the stream hits in both arrays beside a way with a
+    // bad tag half, so each adds one parity and one double-hit event. ls0 cycles through 30 pages,
+    // more than the data micro-TLB holds, so that its round-robin victim makes every request miss
+    function automatic logic [31:0] saturation_address(int lookup);
+      return 32'h9606_0000 + 32'(lookup % 30) * 32'h1000 + 32'(((lookup / 30) % 64) * 64);
+    endfunction
+
+    task automatic log_saturation();
+      logic [31:0] page;
+      logic [31:0] address;
+      int total;
+
+      for (int index = 0; index < 30; index++) begin
+        page = saturation_address(index);
+        write_set_assoc(page, 0, 1'b0, 8'h00, 24'h096060 + 24'(index), attributes(4'b0000, 5'b00000, 6'b000011));
+        write_config(32'h3);
+        write_set_assoc(page + 32'h0100_0000, 1, 1'b0, 8'h00, 24'h097060 + 24'(index), attributes(4'b0000, 5'b00000, 6'b000011));
+        write_variable(index + 1, page, 4'd1, 1'b0, 8'h00, 24'h0A6060 + 24'(index), attributes(4'b0000, 5'b00100, 6'b001111));
+      end
+      apb_write(APB_PARITY_COUNT, 32'h0);
+      apb_write(APB_DHIT_COUNT, 32'h0);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      current().dhit_count = '0;
+      current().dhit_ea = '0;
+      purge_micro();
+      settle();
+
+      total = 0;
+      for (int step = 0; step < 3; step++) begin
+        int count;
+        case (step)
+          0: count = 16'hFFFE;
+          1: count = 1;
+          default: count = 3;
+        endcase
+        for (int lookup = total; lookup < total + count; lookup++) begin
+          send(LOAD_STORE_0, saturation_address(lookup), 1'b0);
+        end
+        `WAIT_FOR(port_idle(LOAD_STORE_0), 80000, "the saturating stream to drain")
+        for (int lookup = total; lookup < total + count; lookup++) begin
+          address = saturation_address(lookup);
+          current().note_lookup(address, current().translate(address, 1'b0));
+        end
+        total += count;
+        expect_logs();
+      end
+      check(current().parity_count == 16'hFFFF && current().dhit_count == 16'hFFFF && current().dhit_ea == saturation_address(total - 1),
+            "the model did not saturate both counters");
+
+      apb_write(APB_PARITY_COUNT, 32'h0);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      expect_logs();
+      apb_write(APB_DHIT_COUNT, 32'h0);
+      current().dhit_count = '0;
+      current().dhit_ea = '0;
+      expect_logs();
     endtask
 
     // core reset alone
@@ -2503,19 +2658,125 @@ module martos_tlb_tb;
       expect_miss(LOAD_STORE_1, 32'h0060_0000, 1'b0);
     endtask
 
+    task automatic expect_ready_rise(int edge_number, string mode);
+      for (int index = 0; index < 5; index++) begin
+        check(ready_rise[index] == edge_number, $sformatf("ready %0d rose at edge %0d after rst_n was released in %s, not %0d",
+                                                          index, ready_rise[index], mode, edge_number));
+      end
+    endtask
+
+    // scan controls at the ports. both resets are asserted while the controls move, because scan_en
+    // shifts every flop of the netlist. the monitor holds scan_out low while test_mode is low and every
+    // ready low under reset
+    task automatic test_scan_mode();
+      install_reset_set();
+      expect_hit(LOAD_STORE_1, 32'h0050_3000, 1'b1, 24'h050003, attributes(4'b0000, 5'b00000, 6'b010101));
+      settle();
+      assert_core_reset();
+      presetn = 1'b0;
+      for (int step = 0; step < 80; step++) begin
+        @(posedge clk);
+        #(clk_period_ns * 0.3);
+        if (step == 10) scan_en = 1'b1;
+        if (step == 40) test_mode = 1'b1;
+        if (step == 70) scan_en = 1'b0;
+        scan_in = 8'($urandom());
+      end
+
+      // test_mode passes presetn and rst_n straight to the logic, two edges ahead of the synchronizers
+      @(posedge pclk);
+      #3.0;
+      presetn = 1'b1;
+      apb_reset_values();
+      apb_expect(APB_ID, 32'h4D54_0001);
+      check(apb_setup_edge == presetn_high_edge + 1, "the first APB transfer in test_mode was not set up one edge after presetn rose");
+      release_core_reset();
+      wait_core_ready();
+      expect_ready_rise(131, "test_mode");
+      expect_hit(FETCH, 32'hFFFF_F456, 1'b0, BOOT_RPN, BOOT_ATTR);
+      apb_expect(APB_CONFIG, 32'h1, 32'h7);
+      apb_expect(APB_SENSOR_CTRL, sensor_trim, 32'h0000_3F01);
+
+      // back to functional mode through both resets
+      assert_core_reset();
+      presetn = 1'b0;
+      wait_cycles(4);
+      test_mode = 1'b0;
+      wait_cycles(4);
+      @(posedge pclk);
+      #3.0;
+      presetn = 1'b1;
+      apb_expect(APB_ID, 32'h4D54_0001);
+      release_core_reset();
+      wait_core_ready();
+      expect_ready_rise(133, "functional mode");
+      expect_hit(LOAD_STORE_0, 32'hFFFF_F789, 1'b0, BOOT_RPN, BOOT_ATTR);
+    endtask
+
     // apb reset alone and the sensor
 
     task automatic measure(logic [9:0] temperature, logic [9:0] droop, logic [5:0] trim);
+      int starts;
+      starts = thermal_droop_sensor_stimulus::starts;
       thermal_droop_sensor_stimulus::temp_code_next = temperature;
       thermal_droop_sensor_stimulus::droop_code_next = droop;
       apb_write(APB_SENSOR_CTRL, {18'h0, trim, 8'h01});
+      expect_measurement(temperature, droop, trim);
+      check(thermal_droop_sensor_stimulus::starts == starts + 1,
+            $sformatf("the sensor saw start at %0d edges for one write", thermal_droop_sensor_stimulus::starts - starts));
+    endtask
+
+    task automatic expect_measurement(logic [9:0] temperature, logic [9:0] droop, logic [5:0] trim);
       sensor_trim = {18'h0, trim, 8'h00};
       sensor_codes = {1'b1, 5'h0, droop, 6'h0, temperature};
       if (temperature > alarm_limits[9:0]) alarm_status[0] = 1'b1;
       if (droop < alarm_limits[25:16]) alarm_status[1] = 1'b1;
       apb_expect(APB_SENSOR_CTRL, sensor_trim, 32'h0000_3F01);
+      check(thermal_droop_sensor_stimulus::trim_at_start == trim,
+            $sformatf("the sensor saw trim %02h at start, not %02h", thermal_droop_sensor_stimulus::trim_at_start, trim));
       apb_expect(APB_SENSOR_CODES, sensor_codes, 32'h83FF_03FF);
       apb_expect(APB_ALARM_STATUS, alarm_status, 32'h0000_0303);
+    endtask
+
+    // the start write ends at edge C and a read of SENSOR_CODES follows it directly, set up at C+1.
+    // the sensor's codes change just after C and again just after C+1, so the codes that arrive show
+    // the edge at which the sensor pin saw start
+    task automatic start_at_sensor_pin(logic [9:0] temperature, logic [9:0] droop, logic [5:0] trim);
+      logic [31:0] previous;
+      int serial;
+      int starts;
+
+      previous = sensor_codes;
+      starts = thermal_droop_sensor_stimulus::starts;
+      thermal_droop_sensor_stimulus::temp_code_next = temperature ^ 10'h155;
+      thermal_droop_sensor_stimulus::droop_code_next = droop ^ 10'h155;
+      serial = apb_completed;
+      apb_follow_write = 1'b0;
+      apb_follow_address = APB_SENSOR_CODES;
+      apb_follow_data = '0;
+      apb_follow = 1'b1;
+      fork
+        apb_write(APB_SENSOR_CTRL, {18'h0, trim, 8'h01});
+        begin
+          wait (!apb_follow);
+          #1.0;
+          thermal_droop_sensor_stimulus::temp_code_next = temperature;
+          thermal_droop_sensor_stimulus::droop_code_next = droop;
+          @(posedge pclk);
+          #1.0;
+          thermal_droop_sensor_stimulus::temp_code_next = temperature ^ 10'h2AA;
+          thermal_droop_sensor_stimulus::droop_code_next = droop ^ 10'h2AA;
+        end
+      join
+      while (apb_completed < serial + 2) @(posedge pclk);
+      check(apb_setup_edge == apb_follow_edge + 1 && apb_wait_states == 0 && !apb_error,
+            $sformatf("the SENSOR_CODES read was set up at pclk edge %0d, %0d after the start write ended, with %0d wait states",
+                      apb_setup_edge, apb_setup_edge - apb_follow_edge, apb_wait_states));
+      check((apb_read_data & 32'h83FF_03FF) == (previous & 32'h83FF_03FF),
+            $sformatf("SENSOR_CODES set up one edge after the start write reads %08h, not the previous %08h", apb_read_data, previous));
+      expect_measurement(temperature, droop, trim);
+      check(thermal_droop_sensor_stimulus::starts == starts + 1,
+            $sformatf("the sensor saw start at %0d edges for one write", thermal_droop_sensor_stimulus::starts - starts));
     endtask
 
     task automatic expect_alarm();
@@ -2589,6 +2850,13 @@ module martos_tlb_tb;
       alarm_status[1] = 1'b0;
       expect_alarm();
       measure(10'd900, 10'd10, 6'h01);
+      expect_alarm();
+      apb_write(APB_ALARM_STATUS, 32'h0000_0303);
+      alarm_status[1:0] = 2'b00;
+      expect_alarm();
+      start_at_sensor_pin(10'd222, 10'd777, 6'h2D);
+      expect_alarm();
+      start_at_sensor_pin(10'd600, 10'd460, 6'h12);
       expect_alarm();
 
       // presetn during a core-side access, then during a measurement
@@ -2797,6 +3065,393 @@ module martos_tlb_tb;
       wait_ports();
     endtask
 
+    // micro-tlb refill drop. each case leaves the variable-size entries it used invalid and the
+    // double-hit log clear for the checks that follow it in its run
+
+    // pages of the refill cases
+    function automatic logic [31:0] refill_page(int index);
+      return 32'hE010_0000 + 32'(index) * 32'h1000;
+    endfunction
+
+    function automatic int micro_entries(int port);
+      return port == FETCH ? 8 : 24;
+    endfunction
+
+    function automatic logic [14:0] refill_attr();
+      return attributes(4'b0000, 5'b00000, 6'b000011);
+    endfunction
+
+    task automatic install_refill_entries();
+      write_set_assoc(32'hE000_0000, 0, 1'b0, 8'h00, 24'h0E0000, refill_attr());
+      write_set_assoc(32'hE000_1000, 0, 1'b0, 8'h00, 24'h0E0001, refill_attr());
+      write_set_assoc(32'hE000_3000, 0, 1'b0, 8'h00, 24'h0E0003, refill_attr());
+      write_set_assoc(32'hE000_0000, 1, 1'b1, 8'h00, 24'h0E1000, refill_attr());
+      for (int index = 1; index <= 23; index++) begin
+        write_set_assoc(refill_page(index), 1, 1'b0, 8'h00, 24'h0E0100 + 24'(index), refill_attr());
+      end
+      for (int port = 0; port < 3; port++) begin
+        ports[port].gap_percent = 0;
+      end
+    endtask
+
+    task automatic expect_micro_hit(int port, logic [31:0] ea, logic as, string what);
+      probe(port, ea, as);
+      check(!ports[port].last_response.miss && ports[port].last_response.latency == 1,
+            $sformatf("%s: %s EA %08h AS %0d answered %s at latency %0d, not from the micro-TLB", what, port_name(port), ea, as,
+                      ports[port].last_response.miss ? "miss" : "hit", ports[port].last_response.latency));
+    endtask
+
+    task automatic expect_second_level(int port, logic [31:0] ea, logic as, string what);
+      probe(port, ea, as);
+      check(ports[port].last_response.latency >= 6,
+            $sformatf("%s: %s EA %08h AS %0d answered at latency %0d, from the micro-TLB", what, port_name(port), ea, as,
+                      ports[port].last_response.latency));
+    endtask
+
+    // each page is refilled once, from the second level
+    task automatic refill_new_pages(int port, int count, string what);
+      for (int index = 1; index <= count; index++) begin
+        expect_second_level(port, refill_page(index) + 32'h10, 1'b0, what);
+      end
+    endtask
+
+    // a micro-tlb holds the last taken refills in victim order. after P, Q and a duplicate of P, the
+    // entries - 1 new pages below evict P and keep Q only if the duplicate was dropped
+    task automatic refill_one_page_one_port();
+      logic [31:0] page_p;
+      logic [31:0] page_q;
+      page_p = 32'hE000_0000;
+      page_q = 32'hE000_1000;
+      for (int port = 0; port < 2; port++) begin
+        purge_micro();
+        ports[port].history.delete();
+        ports[port].keep_history = 1'b1;
+        send(port, page_p + 32'h10, 1'b0);
+        send(port, page_q + 32'h10, 1'b0);
+        send(port, page_p + 32'h20, 1'b0);
+        wait_ports();
+        ports[port].keep_history = 1'b0;
+        check(ports[port].history.size() == 3 && ports[port].history[2].latency >= 6,
+              $sformatf("%s: the second request for P was not a micro-TLB miss, so the case tests nothing", port_name(port)));
+        refill_new_pages(port, micro_entries(port) - 1, "one port, new pages after P Q P");
+        expect_micro_hit(port, page_q + 32'h30, 1'b0, "one port, Q after P Q P and the new pages");
+        expect_second_level(port, page_p + 32'h30, 1'b0, "one port, P after P Q P and the new pages");
+      end
+    endtask
+
+    task automatic refill_one_page_two_ports();
+      logic [31:0] page_p;
+      logic [31:0] page_q;
+      logic [31:0] large_page;
+      int start;
+      response_t first;
+      response_t second;
+
+      page_p = 32'hE000_0000;
+      page_q = 32'hE000_1000;
+      large_page = 32'hE080_0000;
+
+      // ls0 refills P, ls1 refills Q and then P again
+      purge_micro();
+      ports[LOAD_STORE_1].history.delete();
+      ports[LOAD_STORE_1].keep_history = 1'b1;
+      start = cycle + 3;
+      wait_edge(start - 2);
+      send(LOAD_STORE_0, page_p + 32'h10, 1'b0);
+      wait_edge(start - 1);
+      send(LOAD_STORE_1, page_q + 32'h10, 1'b0);
+      send(LOAD_STORE_1, page_p + 32'h20, 1'b0);
+      wait_ports();
+      ports[LOAD_STORE_1].keep_history = 1'b0;
+      check(ports[LOAD_STORE_1].history.size() == 2 && ports[LOAD_STORE_1].history[1].latency >= 6,
+            "two ports: the ls1 request for P was not a micro-TLB miss, so the case tests nothing");
+      refill_new_pages(LOAD_STORE_0, micro_entries(LOAD_STORE_0) - 1, "two ports, new pages after P Q P");
+      expect_micro_hit(LOAD_STORE_1, page_q + 32'h30, 1'b0, "two ports, Q after P Q P and the new pages");
+      expect_second_level(LOAD_STORE_0, page_p + 32'h30, 1'b0, "two ports, P after P Q P and the new pages");
+
+      // both ports miss P at the same edge, and the arbiter issues them in turn
+      purge_micro();
+      start = cycle + 3;
+      wait_edge(start - 2);
+      send(LOAD_STORE_0, page_p + 32'h40, 1'b0);
+      send(LOAD_STORE_1, page_p + 32'h50, 1'b0);
+      wait_ports();
+      expect_micro_hit(LOAD_STORE_0, page_p + 32'h60, 1'b0, "P missed by both ports at one edge");
+      expect_micro_hit(LOAD_STORE_1, page_p + 32'h70, 1'b0, "P missed by both ports at one edge");
+
+      // both ports hit one 64 KB variable-size entry from opposite banks, so both refills share a cycle
+      write_variable(26, large_page, 4'd3, 1'b0, 8'h00, 24'h0E8000, refill_attr());
+      ports[LOAD_STORE_0].history.delete();
+      ports[LOAD_STORE_1].history.delete();
+      ports[LOAD_STORE_0].keep_history = 1'b1;
+      ports[LOAD_STORE_1].keep_history = 1'b1;
+      start = cycle + 3;
+      wait_edge(start - 2);
+      send(LOAD_STORE_0, large_page + 32'h10, 1'b0);
+      send(LOAD_STORE_1, large_page + 32'h1010, 1'b0);
+      wait_ports();
+      ports[LOAD_STORE_0].keep_history = 1'b0;
+      ports[LOAD_STORE_1].keep_history = 1'b0;
+      if (ports[LOAD_STORE_0].history.size() == 1 && ports[LOAD_STORE_1].history.size() == 1) begin
+        first = ports[LOAD_STORE_0].history[0];
+        second = ports[LOAD_STORE_1].history[0];
+        check(first.load_edge == second.load_edge && first.latency >= 6,
+              $sformatf("one large page: answers loaded at edges %0d and %0d, not both at one edge from the second level",
+                        first.load_edge - start, second.load_edge - start));
+      end
+      expect_micro_hit(LOAD_STORE_1, large_page + 32'h1020, 1'b0, "one large page refilled by both ports in one cycle");
+      expect_micro_hit(LOAD_STORE_0, large_page + 32'hF020, 1'b0, "one large page refilled by both ports in one cycle");
+      write_variable(26, large_page, 4'd3, 1'b0, 8'h00, 24'h0, refill_attr(), 1'b0, 1'b0);
+    endtask
+
+    // ls0 refills a page the micro-tlb already holds in the cycle in which ls1 refills a new page S.
+    // nothing is gained by taking the ls0 duplicate, so S must be written
+    task automatic refill_duplicate_beside_new_page();
+      logic [31:0] page_p;
+      logic [31:0] page_s;
+      int start;
+      response_t duplicate;
+      response_t fresh;
+
+      page_p = 32'hE000_0000;
+      page_s = 32'hE000_3000;
+      purge_micro();
+      ports[LOAD_STORE_0].history.delete();
+      ports[LOAD_STORE_1].history.delete();
+      ports[LOAD_STORE_0].keep_history = 1'b1;
+      ports[LOAD_STORE_1].keep_history = 1'b1;
+      start = cycle + 3;
+      wait_edge(start - 2);
+      send(LOAD_STORE_0, page_p + 32'h10, 1'b0);
+      send(LOAD_STORE_0, page_p + 32'h20, 1'b0);
+      wait_edge(start - 1);
+      send(LOAD_STORE_1, page_s + 32'h10, 1'b0);
+      wait_ports();
+      ports[LOAD_STORE_0].keep_history = 1'b0;
+      ports[LOAD_STORE_1].keep_history = 1'b0;
+      check(ports[LOAD_STORE_0].history.size() == 2 && ports[LOAD_STORE_1].history.size() == 1,
+            "duplicate beside a new page: wrong number of answers");
+      if (ports[LOAD_STORE_0].history.size() == 2 && ports[LOAD_STORE_1].history.size() == 1) begin
+        duplicate = ports[LOAD_STORE_0].history[1];
+        fresh = ports[LOAD_STORE_1].history[0];
+        check(duplicate.latency >= 6 && fresh.latency >= 6 && duplicate.load_edge == fresh.load_edge,
+              $sformatf("duplicate beside a new page: the ls0 duplicate (edge %0d, latency %0d) and ls1 S (edge %0d, latency %0d) did not refill in one cycle",
+                        duplicate.load_edge - start, duplicate.latency, fresh.load_edge - start, fresh.latency));
+      end
+      expect_micro_hit(LOAD_STORE_1, page_s + 32'h20, 1'b0, "S refilled beside a duplicate of P");
+      expect_micro_hit(LOAD_STORE_0, page_p + 32'h30, 1'b0, "P after its duplicate");
+    endtask
+
+    // one EA in both address spaces, two entries that the drop must keep apart
+    task automatic refill_other_space();
+      logic [31:0] page;
+      int start;
+      page = 32'hE000_0000;
+      for (int order = 0; order < 2; order++) begin
+        purge_micro();
+        send(FETCH, page + 32'h10, order[0]);
+        send(FETCH, page + 32'h20, !order[0]);
+        wait_ports();
+        expect_micro_hit(FETCH, page + 32'h30, 1'b0, "fetch, space 0 beside space 1");
+        expect_micro_hit(FETCH, page + 32'h40, 1'b1, "fetch, space 1 beside space 0");
+
+        purge_micro();
+        start = cycle + 3;
+        wait_edge(start - 2);
+        send(LOAD_STORE_0, page + 32'h10, order[0]);
+        wait_edge(start - 1);
+        send(LOAD_STORE_1, page + 32'h20, !order[0]);
+        wait_ports();
+        expect_micro_hit(LOAD_STORE_1, page + 32'h30, 1'b0, "data, space 0 beside space 1");
+        expect_micro_hit(LOAD_STORE_0, page + 32'h40, 1'b1, "data, space 1 beside space 0");
+      end
+    endtask
+
+    // two misses of one page in flight while software rewrites the entry, at every offset around
+    // the write. once the write has completed the new translation must be answered, and the next
+    // refill of it kept
+    task automatic refill_across_entry_rewrite();
+      logic [31:0] page;
+      logic [31:0] large_page;
+      logic [23:0] rpn;
+
+      page = 32'hE040_0000;
+      large_page = 32'hE0C0_0000;
+      for (int offset = -4; offset <= 10; offset++) begin
+        rpn = 24'h0E4100 + 24'(offset + 4);
+        write_set_assoc(page, 4, 1'b0, 8'h00, 24'h0E4000, refill_attr());
+        push_entry_registers(1'b0, 4, page, 4'd1, 1'b0, 8'h00, rpn, refill_attr(), 1'b0, 1'b1);
+        wait_commands();
+        if (offset < 0) begin
+          send(LOAD_STORE_0, page + 32'h10, 1'b0);
+          send(LOAD_STORE_0, page + 32'h20, 1'b0);
+          wait_cycles(-offset);
+        end
+        void'(push_command(OP_WRITE_ENTRY, 32'h0, 32'h0));
+        if (offset >= 0) begin
+          wait_cycles(offset);
+          send(LOAD_STORE_0, page + 32'h10, 1'b0);
+          send(LOAD_STORE_0, page + 32'h20, 1'b0);
+        end
+        wait_commands();
+        wait_ports();
+        expect_hit(LOAD_STORE_0, page + 32'h30, 1'b0, rpn, refill_attr());
+        expect_micro_hit(LOAD_STORE_0, page + 32'h40, 1'b0, $sformatf("set-associative rewrite at offset %0d", offset));
+
+        // 64 KB entry rewritten as 4 KB, with one miss outside the new page and one inside
+        rpn = 24'h0ED000 + 24'(offset + 4);
+        write_variable(27, large_page, 4'd3, 1'b0, 8'h00, 24'h0EC000, refill_attr());
+        push_entry_registers(1'b1, 27, large_page, 4'd1, 1'b0, 8'h00, rpn, refill_attr(), 1'b0, 1'b1);
+        wait_commands();
+        if (offset < 0) begin
+          send(FETCH, large_page + 32'h1010, 1'b0);
+          send(FETCH, large_page + 32'h10, 1'b0);
+          wait_cycles(-offset);
+        end
+        void'(push_command(OP_WRITE_ENTRY, 32'h0, 32'h0));
+        if (offset >= 0) begin
+          wait_cycles(offset);
+          send(FETCH, large_page + 32'h1010, 1'b0);
+          send(FETCH, large_page + 32'h10, 1'b0);
+        end
+        wait_commands();
+        wait_ports();
+        expect_miss(FETCH, large_page + 32'h1030, 1'b0);
+        expect_hit(FETCH, large_page + 32'h30, 1'b0, rpn, refill_attr());
+        expect_micro_hit(FETCH, large_page + 32'h40, 1'b0, $sformatf("variable-size rewrite at offset %0d", offset));
+      end
+      write_variable(27, large_page, 4'd1, 1'b0, 8'h00, 24'h0, refill_attr(), 1'b0, 1'b0);
+    endtask
+
+    // same page, other ID: PID0 moves from the ID of one entry to that of another while two misses
+    // of the page are in flight
+    task automatic refill_across_pid_change();
+      logic [31:0] page;
+      int port;
+      page = 32'hE050_0000;
+      write_register(PID0 + 1, 32'h70);
+      write_register(PID0 + 2, 32'h70);
+      write_set_assoc(page, 5, 1'b0, 8'h71, 24'h0E5071, refill_attr());
+      write_set_assoc(page, 6, 1'b0, 8'h72, 24'h0E5072, refill_attr());
+      for (int round = 0; round < 2; round++) begin
+        port = round == 0 ? FETCH : LOAD_STORE_1;
+        for (int offset = -4; offset <= 10; offset++) begin
+          write_register(PID0, 32'h71);
+          if (offset < 0) begin
+            send(port, page + 32'h10, 1'b0);
+            send(port, page + 32'h20, 1'b0);
+            wait_cycles(-offset);
+          end
+          void'(push_command(OP_WRITE_REGISTER, PID0, 32'h72));
+          if (offset >= 0) begin
+            wait_cycles(offset);
+            send(port, page + 32'h10, 1'b0);
+            send(port, page + 32'h20, 1'b0);
+          end
+          wait_commands();
+          wait_ports();
+          expect_hit(port, page + 32'h30, 1'b0, 24'h0E5072, refill_attr());
+          expect_micro_hit(port, page + 32'h40, 1'b0, $sformatf("PID change at offset %0d", offset));
+        end
+      end
+    endtask
+
+    // a purge racing two misses of one page: a PID rewrite, a local and a fabric invalidation of a
+    // neighbouring page, and a local invalidation of the page itself
+    task automatic refill_across_purge();
+      logic [31:0] page;
+      logic [31:0] neighbour;
+      page = 32'hE060_0000;
+      neighbour = 32'hE060_1000;
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int offset = -4; offset <= 10; offset++) begin
+          write_set_assoc(page, 2, 1'b0, 8'h00, 24'h0E6000, refill_attr());
+          write_set_assoc(neighbour, 2, 1'b0, 8'h00, 24'h0E6001, refill_attr());
+          if (offset < 0) begin
+            send(LOAD_STORE_0, page + 32'h10, 1'b0);
+            send(LOAD_STORE_0, page + 32'h20, 1'b0);
+            wait_cycles(-offset);
+          end
+          case (kind)
+            0: void'(push_command(OP_WRITE_REGISTER, PID0, {24'h0, current().pid[0]}));
+            1: void'(push_command(OP_INVALIDATE, neighbour, 32'h0));
+            2: push_fabric(INVALIDATE_ADDRESS, neighbour, 1'b0, 8'h00, 1'b0, 1'b1);
+            default: void'(push_command(OP_INVALIDATE, page, 32'h0));
+          endcase
+          if (offset >= 0) begin
+            wait_cycles(offset);
+            send(LOAD_STORE_0, page + 32'h10, 1'b0);
+            send(LOAD_STORE_0, page + 32'h20, 1'b0);
+          end
+          wait_commands();
+          if (kind == 2) finish_sync();
+          wait_ports();
+          if (kind == 3) begin
+            expect_miss(LOAD_STORE_0, page + 32'h30, 1'b0);
+            expect_miss(FETCH, page + 32'h40, 1'b0);
+          end else begin
+            expect_hit(LOAD_STORE_0, page + 32'h30, 1'b0, 24'h0E6000, refill_attr());
+            expect_micro_hit(LOAD_STORE_0, page + 32'h40, 1'b0, $sformatf("purge kind %0d at offset %0d", kind, offset));
+          end
+        end
+      end
+    endtask
+
+    // 4 KB and 64 KB pages over one another, as held entry and as refill
+    task automatic refill_overlapping_sizes();
+      logic [31:0] large_page;
+      logic [31:0] page_q;
+      logic [31:0] overlap;
+
+      // a set-associative 4 KB page under a 64 KB variable-size entry: the double hit answers the
+      // large_page entry, so a refill of its other 4 KB page is a duplicate
+      large_page = 32'hE090_0000;
+      page_q = 32'hE000_1000;
+      write_variable(28, large_page, 4'd3, 1'b0, 8'h00, 24'h0E9000, refill_attr());
+      write_set_assoc(large_page + 32'h3000, 7, 1'b0, 8'h00, 24'h0E9903, refill_attr());
+      ports[FETCH].history.delete();
+      ports[FETCH].keep_history = 1'b1;
+      send(FETCH, large_page + 32'h1010, 1'b0);
+      send(FETCH, page_q + 32'h10, 1'b0);
+      send(FETCH, large_page + 32'h3010, 1'b0);
+      wait_ports();
+      ports[FETCH].keep_history = 1'b0;
+      check(ports[FETCH].history.size() == 3 && ports[FETCH].history[2].latency >= 6,
+            "64 KB over 4 KB: the request for the second 4 KB page was not a micro-TLB miss, so the case tests nothing");
+      expect_micro_hit(FETCH, large_page + 32'h3020, 1'b0, "64 KB over 4 KB, the page with both entries");
+      refill_new_pages(FETCH, micro_entries(FETCH) - 1, "64 KB over 4 KB, new pages");
+      expect_micro_hit(FETCH, page_q + 32'h20, 1'b0, "64 KB over 4 KB, Q after the large page twice and the new pages");
+      expect_second_level(FETCH, large_page + 32'h1020, 1'b0, "64 KB over 4 KB, the large page after the new pages");
+
+      // two variable-size entries over one another, a software error that any whole answer satisfies:
+      // entry 29 is 4 KB at the base of the 64 KB entry 30 and answers that page
+      overlap = 32'hE0A0_0000;
+      write_variable(29, overlap, 4'd1, 1'b0, 8'h00, 24'h0EAA00, refill_attr());
+      write_variable(30, overlap, 4'd3, 1'b0, 8'h00, 24'h0EA000, refill_attr());
+      overlap_mode = 1'b1;
+
+      // 4 KB held, 64 KB refilled through another page of it
+      expect_second_level(FETCH, overlap + 32'h10, 1'b0, "4 KB held under 64 KB");
+      expect_second_level(FETCH, overlap + 32'h1010, 1'b0, "4 KB held under 64 KB");
+      expect_micro_hit(FETCH, overlap + 32'h1020, 1'b0, "64 KB refilled while a 4 KB entry at its base is held");
+
+      // 64 KB held, 4 KB refilled in flight behind it
+      purge_micro();
+      send(FETCH, overlap + 32'h1010, 1'b0);
+      send(FETCH, overlap + 32'h0010, 1'b0);
+      wait_ports();
+      expect_micro_hit(FETCH, overlap + 32'h0020, 1'b0, "4 KB refilled while the 64 KB entry over it is held");
+      expect_micro_hit(FETCH, overlap + 32'h1030, 1'b0, "64 KB held before a 4 KB refill under it");
+      overlap_mode = 1'b0;
+
+      for (int index = 28; index <= 30; index++) begin
+        write_variable(index, overlap, 4'd1, 1'b0, 8'h00, 24'h0, refill_attr(), 1'b0, 1'b0);
+      end
+      write_set_assoc(large_page + 32'h3000, 7, 1'b0, 8'h00, 24'h0, refill_attr(), 1'b0);
+      apb_write(APB_DHIT_COUNT, 32'h0);
+      current().dhit_count = '0;
+      current().dhit_ea = '0;
+    endtask
   endclass
 
   // run selection
@@ -2856,6 +3511,8 @@ module martos_tlb_tb;
     apb_setup_edge = 0;
     apb_completed = 0;
     apb_wait_states = 0;
+    apb_follow = 1'b0;
+    apb_follow_edge = 0;
 
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
@@ -2875,6 +3532,7 @@ module martos_tlb_tb;
       "parity": sequences.test_parity();
       "core_reset": sequences.test_core_reset();
       "apb_reset": sequences.test_apb_reset();
+      "scan_mode": sequences.test_scan_mode();
       "random": sequences.test_random();
       default: fail($sformatf("no test named %s", test_name));
     endcase

@@ -309,6 +309,18 @@ package tlb_reference_model;
       end
     endfunction
 
+    // two lookups that reach M at one edge, one in each bank. one event of each kind is kept per
+    // cycle, and bank 0's goes first, so bank 1's is dropped when bank 0 has one of the same kind
+    function void note_lookup_pair(logic [31:0] bank0_ea, translation_t bank0_result, logic [31:0] bank1_ea,
+                                   translation_t bank1_result);
+      translation_t second;
+      second = bank1_result;
+      if (bank0_result.parity_error) second.parity_error = 1'b0;
+      if (bank0_result.double_hit) second.double_hit = 1'b0;
+      note_lookup(bank0_ea, bank0_result);
+      note_lookup(bank1_ea, second);
+    endfunction
+
     // bits of PARITY_LOG that the specification defines for the logged array
     function logic [31:0] parity_log_mask();
       if (parity_log[24]) return 32'h8100_001F;
