@@ -111,29 +111,59 @@ bump-sources:
 VIEWS_DIR ?= build/views
 VIEWS_DATABASE ?= $(FINAL_DATABASE)
 VIEWS_GDS ?= $(RESULTS_DIR)/6_final.gds
+PYTHON_EXE ?= python3
 
 # extract needs a detailed route. estimate uses the global route instead, so that the views can be tried on an earlier database.
 VIEWS_PARASITICS ?= extract
 
 # the library lists are expanded by the flow's make, where the platform defines them
-VIEWS_TYPICAL_LIBS = $$(TC_NLDM_LIB_FILES) \
+VIEWS_LIBS_ss = $$(SLOW_LIB_FILES)
+VIEWS_LIBS_tt = $$(TC_NLDM_LIB_FILES) \
 	$$(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
 	$$(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib \
 	$$(SOURCE_DIR)/views/thermal_droop_sensor_tt.lib
+VIEWS_LIBS_ff = $$(FAST_LIB_FILES)
 
 VIEWS_RUN = $(ORFS) run \
 	VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
 	VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
 	VIEWS_PARASITICS=$(VIEWS_PARASITICS)
 
+# sta runs under the flow's make too, for the same library lists
+VIEWS_STA = $(VIEWS_RUN) OPENROAD_CMD='sta -no_init -exit'
+
 # each corner gets a session of its own, because with several corners loaded the fast model takes its clock to output from the slow corner
 views: final
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_physical.tcl RUN_LOG_NAME_STEM=views_physical
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_ss VIEWS_CORNER=ss VIEWS_LIB_FILES='$$(SLOW_LIB_FILES)'
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_tt VIEWS_CORNER=tt VIEWS_LIB_FILES='$(VIEWS_TYPICAL_LIBS)'
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_ff VIEWS_CORNER=ff VIEWS_LIB_FILES='$$(FAST_LIB_FILES)'
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_func VIEWS_MODE=func
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_shift VIEWS_MODE=shift
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_ss VIEWS_CORNER=ss VIEWS_LIB_FILES='$(VIEWS_LIBS_ss)'
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_tt VIEWS_CORNER=tt VIEWS_LIB_FILES='$(VIEWS_LIBS_tt)'
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_timing.tcl RUN_LOG_NAME_STEM=views_ff VIEWS_CORNER=ff VIEWS_LIB_FILES='$(VIEWS_LIBS_ff)'
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/martos_tlb.gds
+	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib models/thermal_droop_sensor.sv $(VIEWS_DIR)
+	$(MAKE) --no-print-directory views-readback
+
+# every check runs, and any failure fails the target
+views_failed = { status=1; echo "FAIL $(1) ended with a failure or an error" >>$(VIEWS_DIR)/readback.txt; }
+
+.PHONY: views-readback
+views-readback:
+	rm -rf $(VIEWS_DIR)/readback $(VIEWS_DIR)/readback.txt
+	status=0; \
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback_layout.tcl RUN_LOG_NAME_STEM=readback_layout || $(call views_failed,readback_layout); \
+	$(PYTHON_EXE) scripts/views_readback_gds.py $(VIEWS_DIR) || $(call views_failed,readback_gds); \
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback_flat.tcl RUN_LOG_NAME_STEM=readback_flat_ss VIEWS_CORNER=ss VIEWS_LIB_FILES='$(VIEWS_LIBS_ss)' || $(call views_failed,readback_flat_ss); \
+	$(VIEWS_STA) RUN_SCRIPT=$(CURDIR)/flow/views_readback_model.tcl RUN_LOG_NAME_STEM=readback_model_ss VIEWS_CORNER=ss || $(call views_failed,readback_model_ss); \
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback_flat.tcl RUN_LOG_NAME_STEM=readback_flat_tt VIEWS_CORNER=tt VIEWS_LIB_FILES='$(VIEWS_LIBS_tt)' || $(call views_failed,readback_flat_tt); \
+	$(VIEWS_STA) RUN_SCRIPT=$(CURDIR)/flow/views_readback_model.tcl RUN_LOG_NAME_STEM=readback_model_tt VIEWS_CORNER=tt || $(call views_failed,readback_model_tt); \
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_readback_flat.tcl RUN_LOG_NAME_STEM=readback_flat_ff VIEWS_CORNER=ff VIEWS_LIB_FILES='$(VIEWS_LIBS_ff)' || $(call views_failed,readback_flat_ff); \
+	$(VIEWS_STA) RUN_SCRIPT=$(CURDIR)/flow/views_readback_model.tcl RUN_LOG_NAME_STEM=readback_model_ff VIEWS_CORNER=ff || $(call views_failed,readback_model_ff); \
+	$(VIEWS_STA) RUN_SCRIPT=$(CURDIR)/flow/views_readback_netlist.tcl RUN_LOG_NAME_STEM=readback_netlist VIEWS_LIB_FILES='$(VIEWS_LIBS_ss)' || $(call views_failed,readback_netlist); \
+	grep -q '^pass' $(VIEWS_DIR)/readback.txt || status=1; \
+	grep '^FAIL' $(VIEWS_DIR)/readback.txt && status=1; \
+	exit $$status
 
 # continuous integration: function checks, the flow through placement, early sign-off and the own checks
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

@@ -68,7 +68,7 @@ The block has one supply pair, VDD and VSS at 0.7 V nominal, whose pins are the 
 Views
 -----
 
-``make views`` writes the hand-off views of the final database into ``build/views``.
+``make views`` writes the hand-off views of the final database into ``build/views`` and then reads every one of them back.
 
 .. list-table::
    :header-rows: 1
@@ -81,13 +81,67 @@ Views
      - abstract of the block, with every layer that it uses blocked over its area
    * - ``martos_tlb.v``
      - gate netlist without fill, tap and decap cells
-   * - ``martos_tlb.spef``
+   * - ``martos_tlb_ss.spef``, ``martos_tlb_tt.spef``, ``martos_tlb_ff.spef``
      - parasitics extracted from the routed database with the platform's RC rules
-   * - ``martos_tlb.sdc``
-     - the functional constraints as read after the clock tree
+   * - ``martos_tlb_func.sdc``, ``martos_tlb_shift.sdc``
+     - the functional and scan shift constraints as read after the clock tree
    * - ``martos_tlb_ss.lib``, ``martos_tlb_tt.lib``, ``martos_tlb_ff.lib``
      - timing models at SS, TT and FF
+   * - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``, ``thermal_droop_sensor_tt.lib``, ``thermal_droop_sensor_ff.lib``, ``thermal_droop_sensor.sv``
+     - the sensor's abstract, timing models and stub, as the block was built with them (from ``views/`` and ``models/``)
+   * - ``readback.txt``
+     - the record of the read-back
 
-Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model would take its clock-to-output delays from the slow corner. The inputs are left undriven while the models are written, so the block's clock port carries no driving-cell delay into the arcs. The models are nominal for their corner: they carry neither the 5% OCV derate nor the clock uncertainty, which the chip applies itself. The arcs include the block's clock insertion delay (298 to 483 ps at SS in the model written from the final database of the run in runs/first_signoff.rst), and each output has one clock-to-output table, the late one, so hold at a receiver outside the block is judged pessimistically. When a model is read as a cell with an ideal clock, OpenSTA also subtracts the model's minimum clock tree delay from the setup requirement, which makes setup into the block about that much too strict. The SDC's port budgets refer to a register clock pin inside the block, so it is meant to be read with this netlist.
+The platform's extraction rules hold a single RC set, so the three SPEF files carry the same extraction under the name of each corner.
 
-The sensor's own views (LEF, Liberty at SS, TT and FF, and its stub) are in ``views/``. The block is not signed off; the README gives its status.
+Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model would take its clock-to-output delays from the slow corner. The inputs are left undriven and the outputs unloaded while the models are written. A driving cell would add its delay on the clock port to every arc. OpenSTA sets the SDC's output load aside while it measures clock to output, but keeps the parasitics that it reduced with that load, and the table then adds the load again, so it would be counted twice. The models are nominal for their corner: they carry neither the 5% OCV derate nor the clock uncertainty, which the chip applies itself. The arcs include the block's clock insertion delay (298 to 483 ps at SS in the model written from the final database of the run in runs/first_signoff.rst), and each output has one clock-to-output table, the late one, so hold at a receiver outside the block is judged pessimistically. A clock-to-output table applies the external load at the output driver, without the resistance of the wire from the driver to the pin, so on the longest port wires it is a few picoseconds early against flat timing. When a model is read as a cell with an ideal clock, OpenSTA also subtracts the model's minimum clock tree delay from the setup requirement, which makes setup into the block about that much too strict. The SDCs' port budgets refer to a register clock pin inside the block, so they are meant to be read with this netlist.
+
+Read-back
+~~~~~~~~~
+
+``make views-readback`` repeats the read-back on its own. Every check runs, each result is written to ``readback.txt`` as a line that begins with ``pass`` or ``FAIL``, and any failure, or a view that cannot be read, fails the target. Intermediate files (the design figures, the netlist that instantiates the model, the flat arcs) are kept in ``build/views/readback``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Read by
+     - Check
+   * - ``martos_tlb.lef``
+     - OpenROAD, beside the final database
+     - the outline equals the die; there is one pin of the same direction for every signal port and no other; every pin lies on its edge and layer of the pin plan in doc/floorplan.rst (north and south on M5, west and east on M4); obstructions cover the whole outline on each of M1 to M7; VDD and VSS have shapes on M8 and M9 only
+   * - ``martos_tlb.gds``
+     - KLayout
+     - ``martos_tlb`` is the only top cell, and its bounding box equals the die
+   * - ``martos_tlb_<corner>.spef``, ``martos_tlb_func.sdc``
+     - OpenROAD, with the final database and the corner's libraries
+     - both are read to time the flat design at each corner, as below
+   * - ``martos_tlb_<corner>.lib``
+     - OpenSTA, as the one cell of a netlist with the block's ports
+     - the cell links to every port; setup, hold or clock-to-output arcs exist on exactly the ports that the flat design times; selected arcs agree with the flat timing
+   * - ``thermal_droop_sensor_<corner>.lib``
+     - OpenSTA
+     - the library holds ``thermal_droop_sensor``
+   * - ``martos_tlb.v``
+     - OpenSTA, with the SS libraries
+     - the netlist links, every instance is a library cell, and the instance and port counts equal those of the database without fill, tap and decap cells
+   * - ``martos_tlb_shift.sdc``
+     - OpenSTA, on the netlist
+     - the constraints read and define ``clk`` and ``pclk``
+
+The flat design is timed as the models are written, with its inputs undriven and without derates. The setup arc of an input is its largest data delay less the capture clock latency plus the setup time over the registers that it reaches, and its hold arc the largest latency less the data delay plus the hold time. The clock-to-output arc of an output is its latest arrival after the launching edge. Setup and hold are compared, for rise and fall, on ``if_req_ea[31]``, ``ls1_req_valid``, ``cmd_data[0]``, ``fab_addr[31]`` and ``apb_pwdata[0]``, and clock to output on ``if_rsp_rpn[23]``, ``ls0_req_ready``, ``cmd_rsp_data[31]``, ``fab_sync_ack`` and ``apb_prdata[31]``, both unloaded and at the SDC's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Tolerance
+     - Reason
+   * - setup, hold, unloaded clock to output
+     - 0.5 ps
+     - the model stores the same sums of delays, so only rounding separates them
+   * - clock to output at the SDC's load
+     - 5 ps
+     - the model adds the load at the output driver, without the port wire's resistance that the flat design sees between driver and load
+
+The sensor's own views are kept in ``views/`` and ``models/``. The block is not signed off; the README gives its status.

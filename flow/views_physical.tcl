@@ -26,31 +26,36 @@ foreach net [$block getNets] {
     break
   }
 }
-set spef $views/martos_tlb.spef
-file delete $spef
+set corners {ss tt ff}
+foreach corner $corners {
+  file delete $views/martos_tlb_$corner.spef
+}
 if {$routed} {
   cd $views
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+
+  # the platform's extraction rules hold a single RC set, so every corner gets the same parasitics
+  foreach corner $corners {
+    write_spef $views/martos_tlb_$corner.spef
+  }
 
   # extraction leaves a capacitance summary in the working directory
   file delete martos_tlb.totCap
 } elseif {$::env(VIEWS_PARASITICS) eq "estimate"} {
   utl::warn FLW 991 "$database has no detailed routing, so its parasitics are estimated from the global route"
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -global_routing -spef_file $spef
+  estimate_parasitics -global_routing -spef_file $views/martos_tlb_ss.spef
+  foreach corner {tt ff} {
+    file copy -force $views/martos_tlb_ss.spef $views/martos_tlb_$corner.spef
+  }
 } else {
   utl::error FLW 992 "$database has no detailed routing to extract"
 }
 
 # write_spef only reports an info message when there is nothing to write
-if {![file exists $spef]} {
-  utl::error FLW 993 "no parasitics written to $spef"
+foreach corner $corners {
+  if {![file exists $views/martos_tlb_$corner.spef]} {
+    utl::error FLW 993 "no parasitics written to $views/martos_tlb_$corner.spef"
+  }
 }
-
-# functional constraints
-set ::clock_tree_built 1
-cd $::env(SOURCE_DIR)
-read_sdc constraints/func.sdc
-write_sdc -no_timestamp $views/martos_tlb.sdc

@@ -230,3 +230,11 @@ build = "python3 tests/cases/raise_sensor_drop.py"
 command = "scripts/sensor_ir"
 says = "sensor_ir: FAIL worst drop at the sensor"
 release = true
+
+[[fault]]
+name = "views_arc_dropped"
+build = "python3 tests/cases/drop_liberty_arc.py"
+command = "make views-readback"
+says = "FAIL martos_tlb_ss.lib has no setup arc from clk to if_req_ea[31] (rise)"
+needs = ["build/views/martos_tlb.lef", "build/views/martos_tlb.gds", "build/views/martos_tlb.v", "build/views/martos_tlb_ss.lib", "build/views/martos_tlb_tt.lib", "build/views/martos_tlb_ff.lib", "build/views/martos_tlb_ss.spef", "build/views/martos_tlb_tt.spef", "build/views/martos_tlb_ff.spef", "build/views/martos_tlb_func.sdc", "build/views/martos_tlb_shift.sdc", "build/flow/results/asap7/martos_tlb/base/6_final.odb"]
+release = true
