@@ -11,7 +11,8 @@ REPORTS_DIR := $(WORK_HOME)/reports/asap7/martos_tlb/$(FLOW_VARIANT)
 # the platform sets DONT_USE_CELLS itself, so it is given here. DFFHQx4 has no scan twin, and SDFH must stay usable for the scan swap.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# the flow's own rules are not safe for parallel jobs, so it runs serially inside a parallel make
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	SOURCE_DIR=$(SOURCE_DIR) \
 	WORK_HOME=$(WORK_HOME) \
@@ -19,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views
+.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views ci-layout
 
 sources:
 	flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -179,4 +180,11 @@ own-checks: place
 	scripts/vt_share $(RESULTS_DIR)/3_place.odb
 	scripts/scan_shift $(RESULTS_DIR)/3_place.odb
 
-ci: function formal place check-floorplan early own-checks
+# the function checks and the proof run beside the flow, and the layout checks follow placement. Output is kept per target.
+ci:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target function formal ci-layout
+
+ci-layout: place
+	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory own-checks
