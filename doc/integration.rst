@@ -55,15 +55,52 @@ Each interface is budgeted from the mean clock arrival at the block's port regis
 
 ``clk`` runs at 933 MHz (1071.8 ps) and ``pclk`` at 100 MHz, asynchronous to it. Every port is registered inside the block, and no combinational path runs from an input to an output. ``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the block. The block's timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the uncertainties of the specification (32 ps setup, 8 ps hold). Timing that involves an SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
-Test
-----
+Resets and modes
+----------------
 
-Scan has eight chains (seven on ``clk``, one on ``pclk``) from ``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge. In scan shift both clocks run at 100 MHz with ``test_mode`` and ``scan_en`` high. ``scan_out`` is low while ``test_mode`` is low. The chain lengths are written by the flow to its scan report.
+Each clock domain has its own reset, and either may be asserted alone. doc/interface.rst, Resets, gives the full behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The core side is reset and every ready output falls in the cycle in which ``rst_n`` asserts. After release through the two-flop synchronizer, the block walks the set-associative array for 128 cycles and writes the boot entry, and the ready outputs rise at the 133rd ``clk`` edge after ``rst_n`` rises, as the testbench counts. The SRAM contents survive. APB accesses to core-side registers end with ``apb_pslverr`` meanwhile, and the APB side keeps running.
+   * - ``presetn`` alone
+     - The APB side is reset, ``apb_pready`` and ``sensor_alarm`` stay low, and the sensor is idle. The core side keeps translating. The APB side leaves reset at the second ``pclk`` edge after ``presetn`` is sampled high.
+
+``test_mode`` and ``scan_en`` are low in functional mode. For scan shift, the tester raises ``test_mode`` and ``scan_en`` with both resets held inactive, and runs both clocks at 100 MHz. ``test_mode`` makes the reset synchronizers pass the raw reset ports, so a reset asserted during test reaches the flip-flops at once. ``scan_en`` is also the test enable of every clock gate, so every gated register shifts. ``scan_out`` is held low while ``test_mode`` is low. Both controls change only between modes; the block's constraints give ``test_mode`` no timing and time ``scan_en`` at half the period of the chain's clock.
+
+.. list-table:: Scan chains (placement of the current floorplan, ``scan_chains.rpt``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+     - From, to
+   * - 0 to 6
+     - ``clk``
+     - 1,012 or 1,013
+     - ``scan_in[n]`` on the west edge to ``scan_out[n]`` on the east edge
+   * - 7
+     - ``pclk``
+     - 101
+     - ``scan_in[7]`` to ``scan_out[7]``
+
+SDFH has only an inverted output, so every chain inverts at each flip-flop: a chain of an even length returns its input, and one of an odd length its complement. The reset synchronizers' own flip-flops have an asynchronous clear and are on no chain.
+
+Sensor
+------
+
+The thermal and droop sensor stands at the middle of the south edge, its lower edge on the core edge, between the two SRAM banks. It keeps 3 um of every side free of standard cells, and it blocks M1 to M5 over its 10 by 8 um. Its supply pins are on M5 and are joined by the block's grid, and it runs on ``pclk``. The chip needs no routing to it, but its bump plan must keep the pads beside it (see Power).
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS at 0.7 V nominal, whose pins are the M9 straps of its mesh. The static drop limit is 2% per rail inside the block and 1% at the sensor's pins. It was derived with the chip's bumps modelled as 16 um pads on the M9 straps at a 50 um pitch per rail, with one VDD and one VSS bump directly over the sensor. The chip's bump plan must give the block at least that, including the pair over the sensor. A chip-level drop adds to the block's own.
+The block has one supply pair, VDD and VSS at 0.7 V nominal, whose pins are the M9 straps of its mesh: 2 um wide, one VDD and one VSS strap in every 6 um, running north to south over the whole block. The block's drop figures assume the chip's bumps as 16 um pads on these straps, at 25 um steps in two rows 10 and 55 um above the south die edge, with VDD and VSS alternating along each row and the rows swapped, so that each rail has a pad every 50 um. The sensor lies midway between a VSS pad 12.5 um west of its centre and a VDD pad 12.5 um east of it. doc/floorplan.rst, Supply bumps and static drop, lists every pad centre. A bump plan with fewer pads per rail over the block, or pads farther from the sensor, raises the block's own drop.
+
+The limit of 2% per rail covers the whole path from the bumps to the cells. The block's own drop at these bumps is given in doc/signoff_summary.rst, and the chip may spend the rest of the 2% (and of the 1% at the sensor's pins) above the bumps, in the package and its own grid, since the two drops add.
 
 Views
 -----
