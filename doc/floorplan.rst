@@ -6,7 +6,7 @@ Martos-TLB is placed as one flat block in ASAP7 by OpenROAD-flow-scripts, driven
 Floorplan
 ---------
 
-The core is sized from the synthesized area at 52% utilization, counting standard cells and macros over the core area, with an aspect of 4:1. The figures below are from the synthesis of the full RTL with ``DATA_UTLB_ENTRIES`` at 24.
+The core was sized from the synthesized area at 52% utilization, counting standard cells and macros over the core area, with an aspect of 4:1. The figures below are from the synthesis of the full RTL with ``DATA_UTLB_ENTRIES`` at 24. At RTL freeze this outline was fixed: ``flow/config.mk`` gives the die and core as coordinates (``DIE_AREA``, ``CORE_AREA``), the die area of 24,809 um2 is a goal of the specification (at most 24,810 um2), and the outline no longer follows synthesis. Utilization rises above 52% as repair and the clock tree add cells.
 
 .. list-table::
    :header-rows: 1
@@ -113,27 +113,50 @@ The grid carries VDD and VSS only. Signals route on M2 to M7, and M8 and M9 carr
      - 0.018
      - 0.54
    * - M5
-     - straps
+     - straps; 2.16 over each 128x64 SRAM and 1.08 over the 32x46
      - 0.12
      - 5.4
    * - M6
-     - straps
+     - straps; 1.6 over the 32x46 and the sensor
      - 0.288
      - 5.4
    * - M7
-     - straps joining M6 to the mesh
+     - straps joining M6 to the mesh; 2.4 over the sensor
      - 0.544
      - 10.8
    * - M8
-     - mesh, 5.4 over each SRAM
-     - 1.6
-     - 10.8
+     - mesh
+     - 2.0
+     - 6.0
    * - M9
      - mesh and supply pins
-     - 1.6
-     - 21.6
+     - 2.0
+     - 6.0
 
-Two macro grids join the macros to it. Over each SRAM the core M5 straps give way to M5 straps on a 2.16 um pitch that meet every M4 supply pin, and the M8 mesh is doubled, because the banks draw the highest current density of the block. Over the sensor, M6 straps on a 1.6 um pitch meet its M5 supply pins and rise through M7 and M8 to the M9 mesh, whose offset is taken from the sensor position so that one VDD and one VSS strap pass directly over it for its bumps. Via arrays between M6 and M7 and between M8 and M9 are given a cut pitch of 0.078 and 0.114 um, because the stock arrays break the cut spacing of the kit's rules.
+Three macro grids join the macros to the core grid. Over each 128x64 SRAM the core M5 straps give way to M5 straps on a 2.16 um pitch that meet every M4 supply pin, and the core's M6 to M9 pass over the macro. The 32x46 is only 6.08 um wide, too narrow for more than one or two of the core's M6 and M7 straps, so its grid has M5 at 1.08 um and M6 straps of its own at 1.6 um, joined to the core's M7. Over the sensor, M6 straps on a 1.6 um pitch meet its M5 supply pins and M7 straps at 2.4 um join them to the core's M8. The sensor grid has no M8 of its own, because a macro grid's layer cuts the core's straps of that layer around the macro's halo, and the sensor's current would then reach the mesh only through M9. The M9 offset is taken from the sensor position so that an M9 pair is centred on it. Via arrays between M6 and M7 and between M8 and M9 are given a cut pitch of 0.078 and 0.114 um, because the stock arrays break the cut spacing of the kit's rules.
+
+The grid is derived from the current it carries and a drop budget per layer. Sign-off draws each macro's Liberty power and adds the specification's macro power to it, so it loads each 128x64 SRAM with 3.84 mW (5.5 mA; the specification's 1.2 mW alone is 1.7 mA), the 32x46 with 3.14 mW (4.5 mA) and the sensor with 4.2 mW (6.0 mA). The logic draws about 5.2 mW (7.5 mA) in the workload run, so each rail carries about 106 mA, 88 mA of it into the two banks. The grid is sized for these figures, since they are what sign-off judges. The limit is 2% of 0.7 V (14 mV) per rail, and the budget aims at 1.7% (11.9 mV) to leave room for the final repair.
+
+.. list-table:: Drop budget per rail
+   :header-rows: 1
+
+   * - Part of the path
+     - Budget (mV)
+     - Study (mV)
+   * - bump pad to the M9 and M8 mesh over the worst SRAM
+     - 5
+     - 2.2 to 3.2
+   * - M8 down through M7 and M6 to the macro grid's M5
+     - 3
+     - 1.7
+   * - M5 to the SRAM's M4 pins
+     - 3
+     - 1.2
+   * - worst SRAM pin
+     - 11
+     - 6.1
+
+The study column comes from ``make ir-study`` on the previous placement with this grid, at the first pass's power (see :doc:`../runs/ir_grid`). Most of the drop lies in the lateral spread of each pad's current through the mesh. For a pad of half-width a feeding a sheet of resistance R over a distance b, the drop is about I R ln(b/a) / 2 pi. Each rail has 11 pads, about 9.6 mA each, and the farthest load of a pad is about 25 um away. With a strap of 1.6 um at a 21.6 um pitch per rail, as in the first pass, only one strap lay under each pad (a of about 0.8 um), and M9 had 7.4% of its width per rail (5.4 ohm per square at 0.401 ohm per square of metal), which gives about 21 mV, close to the 22 to 25 mV that the first pass lost on M9. For 5 mV at a of 8 um, R must be below about 2.9 ohm per square. M8 and M9 are therefore filled to a third per rail, with straps 2 um wide, the widest the deck allows, 1 um apart, as wide metal needs, so that each 16 um pad covers three straps of its rail and each layer has about 1.2 ohm per square per rail.
 
 Scan
 ----
@@ -165,23 +188,20 @@ Global routing uses M2 to M7 with the platform's layer adjustments, and repairs 
 Supply bumps and static drop
 ----------------------------
 
-In the chip the block is fed through bumps on M9. Sign-off models each bump as a 16 um pad on an M9 strap of its rail, at a 50 um pitch per rail. VDD bumps stand in two rows (6.16 and 56.16 um above the die edge) and VSS bumps in one row between them (31.16 um), 25 um apart from VDD along the strip. Each bump sits on the strap of its rail nearest its 50 um site, and a site with no strap of its rail within half the strap pitch (10.8 um) has no bump. One VDD and one VSS bump stand directly over the sensor, on the M9 pair that the grid centres on it, and the sensor's M6 straps rise to them through M7 and M8. Each pad feeds its strap at points 3.5 um apart along the 16 um under it, because a single point per bump overstates the drop in the thin M9.
+In the chip the block is fed through bumps on M9. They are modelled as 16 um pads at 25 um steps in two rows, 10 and 55 um above the die edge, with VDD and VSS alternating along each row and the two rows swapped, so that each rail has a pad every 50 um along a row and every bank lies under pads of both rails. The rows are placed so that the sensor lies midway between a VSS pad (12.5 um west of its centre) and a VDD pad (12.5 um east) of the lower row. Each pad feeds every M9 strap of its rail under it at points 3.5 um apart, because a single point per pad overstates the drop in the thin M9. ``make bump-sources`` (``flow/bumps.tcl``) prints these points from the floorplan's M9 straps for the sign-off configuration, and ``flow/ir_study.tcl`` feeds its own drop study from the same procedure.
 
-.. list-table:: Bumps (die coordinates, um)
+.. list-table:: Pad centres (die coordinates, um)
    :header-rows: 1
 
-   * - Rail
-     - x
-     - y
-   * - VDD
-     - 47.272, 112.072, 155.272 (sensor), 198.472, 263.272
-     - 6.16 and 56.16
-   * - VSS
-     - 152.072 (sensor)
-     - 6.16
-   * - VSS
-     - 22.472, 87.272, 130.472, 173.672, 216.872, 281.672
-     - 31.16
+   * - Row (y)
+     - VDD (x)
+     - VSS (x)
+   * - 10
+     - 16.97, 66.97, 116.97, 166.97, 216.97, 266.97
+     - 41.97, 91.97, 141.97, 191.97, 241.97, 291.97
+   * - 55
+     - 41.97, 91.97, 141.97, 191.97, 241.97, 291.97
+     - 16.97, 66.97, 116.97, 166.97, 216.97, 266.97
 
 Sign-off computes the drop with the workload run of the testbench and the macro power of the specification. The drop at the sensor pins is read from sign-off's voltage files by ``scripts/sensor_ir``, against 1% of the supply.
 
