@@ -47,3 +47,28 @@ The lower way of each column abuts the upper one. The upper way's lowest M4 pin 
      bbox = (272.5050, 31.8430) - (272.5200, 31.8770) on Layer M3
 
 The ninth pass cleared them, and detailed routing ended with no violation after 2 hours 13 minutes on 8 threads (``[INFO DRT-0199] Number of violations = 0.``).
+
+Threshold swaps in the final step
+---------------------------------
+
+The repair now runs in the final step (``flow/final_eco.tcl``, sourced from the final report's hook), on the routed and filled database, before the final database, DEF and GDS are written. It extracts the routed nets with the platform's rules, reads the SPEF at both corners and the functional constraints as sign-off reads them, and only swaps threshold flavours. A flavour swap keeps the cell's layout, so no wire moves, the global router is never started and no routing is redone. Setup paths under +5 ps at the slow corner get the next faster flavour (RVT to LVT, LVT to SLVT) on every cell whose output keeps 15 ps of hold slack, and hold paths under +3 ps at the fast corner the next slower flavour where the output keeps 40 ps of setup slack, for up to eight rounds.
+
+Run on the first pass's filled database (``6_1_fill.odb``) in a scratch session, its own timing view matched sign-off's, endpoint for endpoint:
+
+::
+
+   u_variable_size.u_sram.u_ram/addr_in[2] (fakeram_32x46) 1370.72 1402.44  -31.71 (VIOLATED)
+   u_variable_size.u_sram.u_ram/addr_in[0] (fakeram_32x46) 1370.72 1397.86  -27.14 (VIOLATED)
+   u_dmicro.g_entry[19].u_entry_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1228.05 1253.40  -25.35 (VIOLATED)
+
+and it then swapped 79 cells in four rounds:
+
+::
+
+   [INFO FLW-0960] eco round 1: 27 setup and 1 hold endpoints under target, 37 cells swapped
+   [INFO FLW-0960] eco round 2: 10 setup and 1 hold endpoints under target, 21 cells swapped
+   [INFO FLW-0960] eco round 3: 7 setup and 1 hold endpoints under target, 14 cells swapped
+   [INFO FLW-0960] eco round 4: 1 setup and 1 hold endpoints under target, 7 cells swapped
+   [INFO FLW-0960] eco round 5: 0 setup and 1 hold endpoints under target, 0 cells swapped
+
+No setup endpoint was left under +5 ps in the flow's view. The hold miss (``scan_in[0]`` into chain 0, -0.8 ps in the flow's view, -1.5 ps at sign-off) was not mended, because its path holds only three RVT hold buffers between the port and the flop, and RVT has no slower flavour. The scratch database was not signed off, since the first pass's floorplan is no longer the design's. The next full pass runs the repair in its final step.
