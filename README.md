@@ -36,16 +36,17 @@ The locked limits state 100,000 planned cells, where the specification gives abo
 
 ## What is open
 
-Each miss below stands in `signoff/pending` with its figure. Three of them have fixes committed since the recorded run, tried at placement, clock tree or routing but not yet through a full pass, so `make signoff` at the current commit rebuilds the layout from the floorplan on.
+Each miss below stands in `signoff/pending` with its figure. Fixes for all the layout misses are committed since the recorded run and have been tried at placement, clock tree, global routing or on the first pass's database, but not yet through a full pass, so `make signoff` at the current commit rebuilds the layout from synthesis on.
 
-- Routing: the two SRAM rows of each bank abutted, which left 8 M4 spacing faults that no routing can clear. The upper row now stands 2.16 um higher; a trial of that floorplan routed with no violation and passed sign-off's routing check, with setup at -7.5 ps and hold met (runs/row_step_trial.rst).
-- SRAM clocks: each SRAM clock pin hung on a register-tree leaf, which slowed those leaves to 104 ps of slew at TT (60 ps allowed). Each SRAM now has its own clock buffer (runs/sram_clock_buffers.rst).
+- Routing: the two SRAM rows of each bank abutted, which left 8 M4 spacing faults. The upper row now stands 2.16 um higher; a trial of that floorplan routed with no violation (runs/row_step_trial.rst).
+- SRAM clocks: each SRAM clock pin hung on a register-tree leaf (104 ps of slew at TT, 60 ps allowed). Each SRAM now has its own clock buffer (runs/sram_clock_buffers.rst).
 - `scan_out` ports had no buffer behind their test_mode gates; each now has one.
-- Timing after routing: routing cost about 33 ps at the 32x46 SRAM's address, and the repair on the routed database did not run in any of four tries (runs/route_repair.rst). It is still to be written into the detailed routing step, where the router keeps its own state.
-- Power grid over the SRAM rows: 3.56% drop on VDD and 3.99% on VSS against 2%, at the lower SRAM row of bank 0. The grid over the banks is still to be strengthened.
-- Slew after routing (up to 337 ps against 320 ps on scan enable pins), which the post-route repair must cover too.
+- Timing after routing: routing cost about 33 ps at the 32x46 SRAM's address. Repair now aims 20 ps past zero before routing, and the final step swaps threshold flavours on the routed database; on the first pass's database that left no setup endpoint under +5 ps in the flow's view (runs/route_repair.rst).
+- Static drop: 3.56% on VDD and 3.99% on VSS against 2%. Nearly all of it was lost in the thin M8 and M9 mesh; the grid and the bump model are rebuilt, and a study on a placed database gives 0.87% and 0.85% (runs/ir_grid.rst).
+- Slew after routing (up to 337 ps against 320 ps on scan enable pins): repair now aims 15% inside the limits.
+- Testbench: two runs fail on the RTL and are listed misses, and while they fail the mutant and coverage checks cannot run (doc/plan.rst, Testbench; doc/design_review.rst, row 16).
 
-The clock gates were once expected to break the port registers' spread: a reading on the globally routed database at SS (flow estimate) gives gated flops a mean arrival of 401 ps and the other flops 408 ps, and sign-off's check of the port registers passed at every corner (at most 37.3 ps from the mean at SS, 53.6 ps allowed). `make views` has been run on the final database (2 minutes 41 seconds, 4 threads); its timing models inherit the misses above.
+The outline is fixed at the RTL freeze's coordinates (die area 24,809 um2, a goal of at most 24,810 um2 in the locked limits). The clock gates were once expected to break the port registers' spread: sign-off's check of the port registers passed at every corner (at most 37.3 ps from the mean at SS, 53.6 ps allowed). `make views` now reads every view back; on the first pass's database it passed.
 
 ## Using it
 
