@@ -177,6 +177,7 @@ early: place
 
 own-checks: place
 	scripts/xcheck
+	scripts/reset_edges
 	scripts/vt_share $(RESULTS_DIR)/3_place.odb
 	scripts/scan_shift $(RESULTS_DIR)/3_place.odb
 

@@ -116,3 +116,51 @@ class Check:
         if not target.is_file():
             self.fail(f"openroad wrote no netlist from {database}")
         return target
+
+    # a bench of scripts/ on the RTL of design.json or on a netlist, under Icarus; it prints TAG PASS or TAG FAIL lines
+    def icarus_bench(self, top, tag, netlist, out, seconds):
+        design = self.design()
+        models = self.macro_models(design)
+
+        # macros take their models, so their RTL stubs are left out
+        if netlist:
+            design_files = [self.rvt_netlist(netlist, out)]
+            label = f"netlist {netlist}"
+        else:
+            design_files = []
+            for name in design["files"]:
+                path = ROOT / name
+                if not path.is_file():
+                    self.fail(f"{name} from design.json does not exist")
+                if path.stem not in (design.get("macros") or []):
+                    design_files.append(path)
+            label = "RTL"
+        bench = ROOT / f"scripts/{top}.sv"
+        if not bench.is_file():
+            self.fail(f"scripts/{top}.sv does not exist")
+
+        # compile
+        self.icarus()
+        image = out / f"{top}.vvp"
+        image.unlink(missing_ok=True)
+        command = ["iverilog", "-g2012", *self.bench_include(), "-o", image, "-s", top, bench, *models, *design_files,
+                   *self.kit_models()]
+        result = self.run(command, out / "compile.log", seconds)
+        if result.returncode or not image.is_file():
+            errors = [line for line in (result.stdout + result.stderr).splitlines() if "error" in line.lower()]
+            self.fail(f"iverilog failed on the {label}: {errors[0] if errors else 'see ' + str(out / 'compile.log')}")
+
+        # simulate
+        result = self.run(["vvp", "-n", image], out / "run.log", seconds)
+        lines = result.stdout.splitlines()
+        for line in lines:
+            print(line)
+        failures = [line for line in lines if line.startswith(f"{tag} FAIL")]
+        passes = [line for line in lines if line.startswith(f"{tag} PASS")]
+        if result.returncode:
+            self.fail(f"vvp exited with {result.returncode} on the {label}")
+        if failures:
+            self.fail(f"{failures[0][len(tag) + 6:]} ({label})")
+        if not passes:
+            self.fail(f"the simulation of the {label} ended without a verdict")
+        self.passed(f"{label}: {passes[0][len(tag) + 6:]}")

@@ -192,6 +192,11 @@ command = "scripts/xcheck"
 says = "xcheck: FAIL if_req_ready is 0000000x"
 
 [[fault]]
+patch = "tests/cases/reset_bypass_cut.patch"
+command = "scripts/reset_edges"
+says = "reset_edges: FAIL test_mode 1"
+
+[[fault]]
 patch = "tests/cases/formal_id_read_both_ports.patch"
 command = "tests/formal/run.sh build/formal_fault"
 says = "FAIL arbiter"

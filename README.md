@@ -54,7 +54,7 @@ The test command, which CI runs:
 
     make ci
 
-It runs, as three parallel jobs: `signoff run signoff/martos_tlb.toml --only lock,design,bench,mutants,coverage`; `make formal` (the SymbiYosys proof that the one surviving control mutant is equivalent); and the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) followed by the project's floorplan and scan check, `signoff run --early` on the placed database, and the project's own checks (four-state reset check, SLVT share, scan shift through every chain).
+It runs, as three parallel jobs: `signoff run signoff/martos_tlb.toml --only lock,design,bench,mutants,coverage`; `make formal` (the SymbiYosys proof that the one surviving control mutant is equivalent); and the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) followed by the project's floorplan and scan check, `signoff run --early` on the placed database, and the project's own checks (four-state reset check, ready edges after a reset in functional and test mode, SLVT share, scan shift through every chain).
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (threshold-swap repair on the routed database, then GDS), `make signoff` (every stage from a clean checkout to GDS, then the whole sign-off and the own checks on the final database; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make views` (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes, GDS and the sensor's views in build/views, each then read back by `make views-readback`), `make ir-study` (static drop of a placed or routed database at the bump pads, with drop maps by layer), `make bump-sources` (the feed points of the sign-off configuration, from the floorplan), and `make model` (the protocol model check, outside CI). Results go to `build/`, which may be a link to a folder kept elsewhere.
 
