@@ -89,6 +89,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$changed == 0} break
 }
 
+# slew over the limit: the driver of the net gets a faster flavour, which sharpens its edge, where its output keeps hold margin
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {$pin eq ""} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set drivers [get_full_name $driver] $driver
+  }
+}
+set slew_swaps 0
+dict for {name driver} $drivers {
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set master [flavour_master [$inst getMaster] 1]
+  if {$master eq "" || [pin_slack $driver min] < $eco_setup_guard} continue
+  replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */[$master getName]] 0]
+  incr slew_swaps
+}
+incr eco_swaps $slew_swaps
+utl::info FLW 962 "eco: [dict size $drivers] drivers of nets over the slew limit, $slew_swaps swapped"
+
 utl::info FLW 961 "eco swapped $eco_swaps cells"
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_checks -path_delay min -format end -group_path_count 3 -digits 1
+report_check_types -max_slew -max_capacitance -violators
