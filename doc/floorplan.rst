@@ -172,7 +172,7 @@ Clock tree
 
 Both clocks enter on the short edges (``clk`` on the west, ``pclk`` on the east), and the tree builder takes each from its port along the strip. Clock buffers are BUFx12 in LVT, with a buffer every 60 um on the trunk, and clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) because the platform's clock estimate has nearly three times the M5 resistance. The tree builder keeps the 129 clock gates of ``clk`` on a tree of their own, each with its gated flops below it, and the ungated flops on the register tree.
 
-The 17 SRAM clock pins are taken off ``clk`` before the tree is built (``flow/cts_pre.tcl``). Left on, they would be put on the clock gates' tree and clocked well before the flops that read them. After the tree is built, each SRAM clock pin is joined to the register tree leaf whose buffer is nearest to it (``flow/cts_post.tcl``), so an SRAM is clocked with the flops around it.
+The 17 SRAM clock pins are taken off ``clk`` before the tree is built (``flow/cts_pre.tcl``). Left on, they would be put on the clock gates' tree and clocked well before the flops that read them. After the tree is built, each SRAM clock pin gets a BUFx12 of its own, placed 2.5 um from the pin in the pin channel and fed from the register tree leaf whose buffer is nearest (``flow/cts_post.tcl``), so an SRAM is clocked with the flops around it and its 25 fF pin does not slow a whole leaf. The buffer delays the SRAM clock: at global routing of the second pass the 32x46 was clocked 145 ps after the mean register arrival at SS, which its read path (269 ps of slack) could afford and its address setup needed, while its write-data hold kept only 10 ps, so that clock gets no further delay.
 
 The tree builder does not balance the gated branches against the register tree. In the first run the gated flops were clocked up to about 150 ps before the register tree flops at the slow corner (see :doc:`../runs/global_route`), and this has still to be closed.
 
@@ -183,7 +183,7 @@ Sign-off holds ``scan_en`` constant in both modes, so after the tree the flow re
 Routing and finishing
 ---------------------
 
-Global routing uses M2 to M7 with the platform's layer adjustments, and repairs slew, capacitance and timing with global-route parasitics at both corners. Detailed routing uses M1 to M7 for pin access and signals. M8 and M9 carry only the supply mesh. The kit has no antenna rules, so no antenna repair is run. Filler and decap cells fill every row before the GDS is written. The final report gets the M8 and M9 resistance of the extraction rules (8.4e-3 and 8.9e-3 ohm per square), because the platform leaves them at zero and the drop analysis then stops.
+Repair before routing aims 20 ps past zero for setup and 15% inside the slew and capacitance limits, because detailed routing cost the first pass 33 ps of setup and pushed scan-enable pins over the slew limit. Global routing uses M2 to M7 with the platform's layer adjustments, and repairs slew, capacitance and timing with global-route parasitics at both corners. Detailed routing uses M1 to M7 for pin access and signals. M8 and M9 carry only the supply mesh. The kit has no antenna rules, so no antenna repair is run. Filler and decap cells fill every row before the GDS is written. The final report gets the M8 and M9 resistance of the extraction rules (8.4e-3 and 8.9e-3 ohm per square), because the platform leaves them at zero and the drop analysis then stops. The same hook then repairs the routed database by threshold-voltage swaps alone (``flow/final_eco.tcl``): it extracts the routed nets, reads the SPEF at both corners and the functional constraints, and gives faster flavours to cells on setup paths under +5 ps, slower ones on hold paths under +3 ps, and faster ones to drivers of nets over the slew limit, each only where the other check keeps its margin. A flavour swap keeps the cell's layout, so no wire moves, and the final database, DEF and GDS are written after it.
 
 Supply bumps and static drop
 ----------------------------
