@@ -1,3 +1,8 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
 set eco_setup_target 5
 set eco_hold_target 3
 set eco_setup_guard 15
@@ -32,6 +37,16 @@ proc flavour_master {master step} {
     return ""
   }
   return [[ord::get_db] findMaster $stem[lindex $order $index]]
+}
+
+# every swap is also written out, to be repeated in the final report's session
+set swap_record [open $::env(RESULTS_DIR)/6_eco_swaps.tcl w]
+proc swap_cell {pin master} {
+  global swap_record
+  set cell [get_cells -of_objects $pin]
+  set library_cell [lindex [get_lib_cells */[$master getName]] 0]
+  replace_cell $cell $library_cell
+  puts $swap_record "replace_cell \[get_cells {[string map {\[ \\\[ \] \\\]} [get_full_name $cell]]}\] \[lindex \[get_lib_cells */[$master getName]\] 0\]"
 }
 
 proc pin_slack {pin kind} {
@@ -71,7 +86,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign $candidate inst pin
     set master [flavour_master [$inst getMaster] 1]
     if {$master eq "" || [pin_slack $pin min] < $eco_setup_guard} continue
-    replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[$master getName]] 0]
+    swap_cell $pin $master
     incr changed
   }
 
@@ -80,7 +95,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign $candidate inst pin
     set master [flavour_master [$inst getMaster] -1]
     if {$master eq "" || [pin_slack $pin max] < $eco_hold_guard} continue
-    replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[$master getName]] 0]
+    swap_cell $pin $master
     incr changed
   }
 
@@ -107,12 +122,13 @@ dict for {name driver} $drivers {
   set inst [[sta::sta_to_db_pin $driver] getInst]
   set master [flavour_master [$inst getMaster] 1]
   if {$master eq "" || [pin_slack $driver min] < $eco_setup_guard} continue
-  replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */[$master getName]] 0]
+  swap_cell $driver $master
   incr slew_swaps
 }
 incr eco_swaps $slew_swaps
 utl::info FLW 962 "eco: [dict size $drivers] drivers of nets over the slew limit, $slew_swaps swapped"
 
+close $swap_record
 utl::info FLW 961 "eco swapped $eco_swaps cells"
 report_checks -path_delay max -format end -group_path_count 3 -digits 1
 report_checks -path_delay min -format end -group_path_count 3 -digits 1
