@@ -656,11 +656,11 @@ The top-level testbench ``martos_tlb_tb`` drives every port of one ``martos_tlb`
    * - ``bank_lookups``
      - ``ls0`` missing into bank 0 and ``ls1`` into bank 1 on every request; measures ``bank_lookups_per_kcycle``
    * - ``latency``
-     - hit, refill and miss latencies without contention, invalidate-all to sync acknowledge, and the micro-TLB refill drop from one port and from two
+     - hit, refill and miss latencies without contention, and invalidate-all to sync acknowledge
    * - ``instructions``
      - every opcode, register and error case, both arrays, backpressure, and three ports missing before a handler sequence
    * - ``invalidate``
-     - invalidations and syncs from both ports, lookups racing each change, the sync fence in every port, the four protocol model counterexamples at their edges, and refills racing entry writes, PID changes and purges
+     - invalidations and syncs from both ports, lookups racing each change, the sync fence in every port, the four protocol model counterexamples at their edges, refills racing entry writes, PID changes and purges, and the micro-TLB refill drop from one port and from two
    * - ``variable_size``
      - all page sizes, paired variable-size hits, overlapping entries, refills of overlapping pages and the double-hit log
    * - ``parity``
@@ -688,7 +688,7 @@ The ``apb_reset`` run follows a start write (ending at edge C) directly with a r
 
 The ``scan_mode`` run raises ``scan_en`` and then ``test_mode`` with both resets asserted, and checks that ``scan_out`` stays low while ``test_mode`` is low and that every ready output stays low. Because the reset synchronizers pass the raw resets in ``test_mode``, the run expects the ready outputs to rise at edge 131 after ``rst_n`` is released, two edges before the functional 133, and an APB-side transfer set up one edge after ``presetn`` rises to take no wait state. What the other ports do during scan shift is not specified for the RTL, and clock gates that pass their clock under ``scan_en`` are seen only by the scan shift check on the placed netlist.
 
-Two runs fail on the RTL and stay in as listed misses (signoff/pending). In ``latency``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). In ``scan_mode``, the ready outputs rise at edge 132 instead of 131. The design is not at fault there: Verilator 5.046, which sign-off's bench uses, evaluates the reset synchronizer's test-mode bypass only on ``posedge clk`` and ``negedge rst_n``, so a rise of ``rst_n`` written from the bench's class tasks reaches the design one edge late. ``scripts/reset_edges`` drives the resets from module-level code under Icarus and checks edges 133 and 131, in CI. While they fail, sign-off's mutant and coverage checks do not run.
+Two runs fail on the RTL and stay in as listed misses (signoff/pending). In ``invalidate``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). In ``scan_mode``, the ready outputs rise at edge 132 instead of 131. The design is not at fault there: Verilator 5.046, which sign-off's bench uses, evaluates the reset synchronizer's test-mode bypass only on ``posedge clk`` and ``negedge rst_n``, so a rise of ``rst_n`` written from the bench's class tasks reaches the design one edge late. ``scripts/reset_edges`` drives the resets from module-level code under Icarus and checks edges 133 and 131, in CI. While they fail, sign-off's mutant and coverage checks do not run.
 
 Each counterexample of the protocol models is a case in the ``invalidate`` run. The case of an entry write inside a by-address invalidation's read-to-clear window accepts the write at edges 0 to 3 after the invalidation, and it fails on a copy of the design that lets entry writes into the window.
 

@@ -1470,12 +1470,6 @@ module martos_tlb_tb;
       for (int port = 0; port < 3; port++) begin
         expect_miss(port, pages[port] + 32'h30, 1'b0);
       end
-
-      install_refill_entries();
-      refill_one_page_one_port();
-      refill_one_page_two_ports();
-      refill_duplicate_beside_new_page();
-      refill_other_space();
     endtask
 
     // instruction port, assist registers and entries of both arrays
@@ -1862,6 +1856,13 @@ module martos_tlb_tb;
       refill_across_entry_rewrite();
       refill_across_pid_change();
       refill_across_purge();
+
+      // micro-TLB refill drop, kept out of the latency run so that a miss here leaves its figures measured
+      install_refill_entries();
+      refill_one_page_one_port();
+      refill_one_page_two_ports();
+      refill_duplicate_beside_new_page();
+      refill_other_space();
     endtask
 
     task automatic settle();
