@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the final run with 12) and the flow SDC. Timing is at the slow corner (SS, 0.63 V, 100 C) and hold from the clock tree on at the slow and the fast corner. Timing at placement is with ideal clocks and placement parasitics. Routing overflow and DRC are not measured before global routing, except for one trial global route of the placed database.
+Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass with 12) and the flow SDC. Timing is at the slow corner (SS, 0.63 V, 100 C) and hold from the clock tree on at the slow and the fast corner. Timing at placement is with ideal clocks and placement parasitics. Routing overflow and DRC are not measured before global routing, except for one trial global route of the placed database.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +105,14 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the final run w
      - 45,675 without fill, tap and decap
      - not read
      - :doc:`row_step_trial`, :doc:`route_repair`
+   * - second pass
+     - RTL of ce8be5a, 24 entries
+     - GDS and ``make signoff`` at 0074b7e (SIGNOFF OPEN, 24 checks passed; slew and testbench items open)
+     - +8.8 at sign-off (SS)
+     - 0 at sign-off
+     - +3.3 at sign-off (FF)
+     - 0
+     - 0; sign-off routing, DRC and LVS passed
+     - 45,770 without fill, tap and decap
+     - 6,823 without macros (sign-off figure)
+     - :doc:`second_pass`, :doc:`ir_grid`

@@ -1,6 +1,9 @@
 name,figure,value
 martos_tlb,bench_bank_lookups_per_kcycle,2000
+martos_tlb,bench_hit_latency_cycles,1
 martos_tlb,bench_hit_translations_per_kcycle,3000
+martos_tlb,bench_invalidate_all_sync_cycles,131
+martos_tlb,bench_refill_latency_cycles,6
 martos_tlb,bench_workload_end_ns,4588
 martos_tlb,bench_workload_start_ns,1373
 martos_tlb,cell_area_um2,6822.64
