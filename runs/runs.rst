@@ -116,3 +116,14 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - 45,770 without fill, tap and decap
      - 6,823 without macros (sign-off figure)
      - :doc:`second_pass`, :doc:`ir_grid`
+   * - fanout limit trial
+     - RTL of ce8be5a, 24 entries
+     - global route, from synthesis in a worktree of its own (4 threads)
+     - +17.2 at global route (propagated clocks)
+     - 0
+     - +2.9 after the clock tree repair
+     - 0
+     - not run
+     - 45,988
+     - 12,804 with macros
+     - :doc:`second_pass`
