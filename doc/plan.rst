@@ -688,7 +688,9 @@ The ``apb_reset`` run follows a start write (ending at edge C) directly with a r
 
 The ``scan_mode`` run raises ``scan_en`` and then ``test_mode`` with both resets asserted, and checks that ``scan_out`` stays low while ``test_mode`` is low and that every ready output stays low. Because the reset synchronizers pass the raw resets in ``test_mode``, the run expects the ready outputs to rise at edge 131 after ``rst_n`` is released, two edges before the functional 133, and an APB-side transfer set up one edge after ``presetn`` rises to take no wait state. What the other ports do during scan shift is not specified for the RTL, and clock gates that pass their clock under ``scan_en`` are seen only by the scan shift check on the placed netlist.
 
-Two runs fail on the RTL and stay in as listed misses (signoff/pending). In ``invalidate``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). In ``scan_mode``, the ready outputs rise at edge 132 instead of 131. The design is not at fault there: Verilator 5.046, which sign-off's bench uses, evaluates the reset synchronizer's test-mode bypass only on ``posedge clk`` and ``negedge rst_n``, so a rise of ``rst_n`` written from the bench's class tasks reaches the design one edge late. ``scripts/reset_edges`` drives the resets from module-level code under Icarus and checks edges 133 and 131, in CI. While they fail, sign-off's mutant and coverage checks do not run.
+One run fails on the RTL and stays in as a listed miss (signoff/pending). In ``invalidate``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). While it fails, sign-off's mutant and coverage checks do not run.
+
+The bench passes ``rst_n``, ``presetn`` and ``test_mode`` to the block through a module-level process. Verilator 5.046, which sign-off's bench uses, does not evaluate the reset synchronizer's test-mode bypass again when the bench's class tasks write those signals directly: the RTL then left reset one edge late, and the synthesized netlist, whose bypass is split into gates, left reset while ``rst_n`` was still low. ``scripts/reset_edges`` checks edges 133 and 131 under Icarus as well, in CI. The monitors of responses, exceptions and ``fab_sync_ack`` do not judge the outputs while ``scan_en`` is high or at the first edge after it falls, because on the scan netlist the chains load every flop during the shift and the synchronous reset reloads them only at that edge.
 
 Each counterexample of the protocol models is a case in the ``invalidate`` run. The case of an entry write inside a by-address invalidation's read-to-clear window accepts the write at edges 0 to 3 after the invalidation, and it fails on a copy of the design that lets entry writes into the window.
 

@@ -99,13 +99,27 @@ module martos_tlb_tb;
   logic        apb_pslverr;
   logic        sensor_alarm;
 
+  // resets and test_mode reach the block through a module-level process. verilator 5.046 does not
+  // re-evaluate the reset bypass when the class tasks write these signals directly
+  logic        dut_rst_n = 1'b0;
+  logic        dut_presetn = 1'b0;
+  logic        dut_test_mode = 1'b0;
+
+  initial forever begin
+    @(rst_n or test_mode or presetn);
+    #0;
+    dut_rst_n = rst_n;
+    dut_presetn = presetn;
+    dut_test_mode = test_mode;
+  end
+
   martos_tlb dut (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (dut_rst_n),
     .pclk           (pclk),
-    .presetn        (presetn),
+    .presetn        (dut_presetn),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
+    .test_mode      (dut_test_mode),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .if_req_valid   (req_valid[FETCH]),
@@ -742,6 +756,8 @@ module martos_tlb_tb;
 
   // monitor and drivers, both at the clock edge
 
+  bit scan_en_sampled;
+
   always @(posedge clk) begin
     bit parity_may;
     bit parity_must;
@@ -749,8 +765,11 @@ module martos_tlb_tb;
     bit command_accepted;
     bit fabric_accepted_now;
     int held_before[3];
+    bit outputs_shifted;
 
     cycle++;
+    outputs_shifted = scan_en || scan_en_sampled;
+    scan_en_sampled = scan_en;
     for (int port = 0; port < 3; port++) begin
       port_accepted[port] = req_valid[port] && req_ready[port];
       held_before[port] = ports[port].outstanding.size();
@@ -766,18 +785,22 @@ module martos_tlb_tb;
         release_edge = cycle;
       end
 
-      if (!test_mode) check(scan_out == 8'h00, $sformatf("scan_out %02h while test_mode is low", scan_out));
+      if (!dut_test_mode) check(scan_out == 8'h00, $sformatf("scan_out %02h while test_mode is low", scan_out));
 
-      // a response presented in the first cycle of fab_sync_ack, or beside the response of instruction 6,
-      // counts as after the sync, so the sync is committed before the responses are checked
-      monitor_sync();
-      if (cmd_rsp_valid && command_pending && command_active.op == OP_SYNC) commit_sync(command_accept_cycle, "instruction sync");
+      // outputs carry shifted data while scan_en is high, and the synchronous reset reloads the flops
+      // only at the first edge after it falls, so sync, responses and exceptions are not judged until then
+      if (!outputs_shifted) begin
+        // a response presented in the first cycle of fab_sync_ack, or beside the response of instruction 6,
+        // counts as after the sync, so the sync is committed before the responses are checked
+        monitor_sync();
+        if (cmd_rsp_valid && command_pending && command_active.op == OP_SYNC) commit_sync(command_accept_cycle, "instruction sync");
 
-      monitor_responses(parity_may, parity_must);
-      monitor_command_response(parity_may, parity_must);
-      if (exc_parity) parity_exceptions++;
-      if (exc_parity && !parity_may) fail("exc_parity with no miss response that found a parity error");
-      if (!exc_parity && parity_must) fail("a miss response that found a parity error came without exc_parity");
+        monitor_responses(parity_may, parity_must);
+        monitor_command_response(parity_may, parity_must);
+        if (exc_parity) parity_exceptions++;
+        if (exc_parity && !parity_may) fail("exc_parity with no miss response that found a parity error");
+        if (!exc_parity && parity_must) fail("a miss response that found a parity error came without exc_parity");
+      end
       if (reset_edges == 1) flush_core();
 
       monitor_readies(held_before);
