@@ -4,49 +4,43 @@ Martos-TLB is the two-level, software-managed translation lookaside buffer of on
 
 ![routed layout](runs/final.png)
 
-The routed block: two banks of eight SRAMs, each folded into two rows, flank the sensor at the middle of the south edge, with the 32x46 SRAM above it and the logic along the north edge under the translation ports.
+The routed block of the second full pass (signal routing; supply mesh and fill hidden): two banks of eight SRAMs, each folded into two rows, flank the sensor at the middle of the south edge, with the 32x46 SRAM above it and the logic along the north edge under the translation ports.
 
 ## Status
 
-**Not signed off.** The first full pass is complete: the design was routed, filled and streamed to GDS, and `make signoff` ran the whole sign-off (both modes, SS, TT and FF) and the project's own checks on it. The verdict was SIGNOFF FAIL with 23 checks passed and six failed (routing, IR drop, slack, clock slew, electrical and exceptions). The exceptions and the shift-mode output timing were constraint faults and have been mended (runs/first_signoff.rst). The other misses need a new layout and are listed with their figures and causes in `signoff/pending`. Every own check passed on the final database. The RTL is frozen at commit ce8be5a.
+**Not signed off.** The second full pass (RTL of commit ce8be5a, flow at commit 0074b7e) was routed, repaired, filled and streamed to GDS, and `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF OPEN with 24 checks passed: every timing, clock, drop, routing, DRC, LVS and sensor check passed in both modes at SS, TT and FF, and every own check passed on the final database. Open, each with its figure and cause in `signoff/pending`: signal slew on two high-fanout nets, one testbench case that fails on the RTL (a micro-TLB refill lost beside a duplicate, design review row 16) on the RTL and both netlists, and, while it fails, mutants and coverage. The scan-mode run failed in that sign-off for reasons of the bench simulator and the bench, and has been mended since (below). The record is runs/second_pass.rst, and doc/signoff_summary.rst gives its timing and drop figures. The build folder was not emptied before this pass: it was rebuilt from synthesis because its settings had changed, beside results of earlier runs under other names. The RTL is frozen at commit ce8be5a.
 
 ## Targets and results
 
-The results come from the `make signoff` run of the routed design at commit 1c1e2a4 (RTL of commit ce8be5a), recorded in runs/first_signoff.rst and runs/signoff.csv. Bench figures are the testbench on the RTL within that run. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and the specification's power figures, so they are estimates.
+The results come from the `make signoff` run at commit 0074b7e (runs/second_pass.rst, runs/signoff.csv) unless the row says otherwise. Bench figures are the testbench on the RTL within that run. Timing through the SRAMs, power and drop rest on the SRAMs' typical-only views and the SRAMs' Liberty power plus the specified macro power, so they are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz | slack >= 0 with 32 ps uncertainty | -31.7 ps at SS, 19 endpoints (missed) | `make signoff`, runs/first_signoff.rst |
-| hold at SS and FF | slack >= 0 with 8 ps uncertainty | -1.5 ps at FF, one endpoint (missed); met at SS | same |
-| SLVT share | at most 35% of cells | 12.9% (5,898 of 45,770) | same, `scripts/vt_share` on the final database |
-| starting utilization | 52% | 52.4% placed, 55.5% routed, core 304.2 by 75.9 um | same, `make check-floorplan` |
-| routing layers | M1 to M7 signals, M8 and M9 power | held; 8 M4 spacing faults at abutted SRAM rows (missed) | same, sign-off routing check |
-| static IR drop | 2% per rail, 1% at the sensor pins | 3.56% VDD, 3.99% VSS (missed); 0.53% at the sensor pins | same, sign-off IR check and `scripts/sensor_ir` |
-| sensor interface timing | met at SS and FF | met: setup slack 9.56 ns or more, hold slack +16.0 ps at FF and +66.6 ps at SS | same, functional mode |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz | slack >= 0 with 32 ps uncertainty | +8.8 ps (met) | `make signoff`, sign-off slack check |
+| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +20.8 ps at SS, +3.3 ps at FF (met) | same |
+| SLVT share | at most 35% of cells | 12.8% (5,879 of 45,770) | same, `scripts/vt_share` on the final database |
+| starting utilization | 52% | core fixed at the 52% outline (304.2 by 75.9 um, die 24,809 um2); 52.5% placed, 55.5% routed | same, `make check-floorplan` |
+| routing layers | M1 to M7 signals, M8 and M9 power | held; 0 routing violations, DRC and LVS passed | same, sign-off routing, DRC and LVS checks |
+| static IR drop | 2% per rail, 1% at the sensor pins | 0.870% VDD, 0.850% VSS; 0.823% at the sensor pins (met) | same, sign-off IR check and `scripts/sensor_ir` |
+| sensor interface timing | met at SS and FF | met: setup slack 9.55 ns or more, hold slack +53.9 ps at SS and +9.4 ps at FF | same, functional mode |
 | micro-TLB hit latency | 1 cycle | 1 | bench `test=latency` in `make signoff` |
 | miss to refill latency | at most 7 cycles | 6 | same |
 | invalidate-all to sync acknowledge | at most 132 cycles | 131 | same |
 | hit throughput, three ports | 3000 per 1000 cycles | 3000 | bench `test=workload`, same |
 | second-level lookups, two ports to alternate banks | 2000 per 1000 cycles | 2000 | bench `test=bank_lookups`, same |
 | standard cells | about 50,000 (estimate) | 38,955 synthesized with 24 data micro-TLB entries, 45,770 routed without fill, tap and decap | `make signoff` (synth_cells), `scripts/vt_share` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | same, sign-off mutants check |
-| coverage | 90% of lines and branches | 99.8% of lines (1,001 of 1,003), 98.1% of branches (420 of 428) | same, sign-off coverage check |
+| signal slew | 320 ps | up to 354.5 ps at SS on 40 pins of two nets (missed) | `make signoff`, electrical check |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | not run while a bench run fails; 30 of 30 and 19 of 20 on the bench before the review cases, with scan_mode left out | sign-off mutants check, `--out` of its own |
+| coverage | 90% of lines and branches | not run while a bench run fails; 99.8% of lines and 98.1% of branches on that bench | sign-off coverage check, `--out` of its own |
 
 The locked limits state 100,000 planned cells, where the specification gives about 50,000. Sign-off's size check holds the synthesized netlist to 1.5 times the locked figure, so it does not bind here.
 
 ## What is open
 
-Each miss below stands in `signoff/pending` with its figure. Fixes for all the layout misses are committed since the recorded run and have been tried at placement, clock tree, global routing or on the first pass's database, but not yet through a full pass, so `make signoff` at the current commit rebuilds the layout from synthesis on.
-
-- Routing: the two SRAM rows of each bank abutted, which left 8 M4 spacing faults. The upper row now stands 2.16 um higher; a trial of that floorplan routed with no violation (runs/row_step_trial.rst).
-- SRAM clocks: each SRAM clock pin hung on a register-tree leaf (104 ps of slew at TT, 60 ps allowed). Each SRAM now has its own clock buffer (runs/sram_clock_buffers.rst).
-- `scan_out` ports had no buffer behind their test_mode gates; each now has one.
-- Timing after routing: routing cost about 33 ps at the 32x46 SRAM's address. Repair now aims 20 ps past zero before routing, and the final step swaps threshold flavours on the routed database; on the first pass's database that left no setup endpoint under +5 ps in the flow's view (runs/route_repair.rst).
-- Static drop: 3.56% on VDD and 3.99% on VSS against 2%. Nearly all of it was lost in the thin M8 and M9 mesh; the grid and the bump model are rebuilt, and a study on a placed database gives 0.87% and 0.85% (runs/ir_grid.rst).
-- Slew after routing (up to 337 ps against 320 ps on scan enable pins): repair now aims 15% inside the limits.
-- Testbench: two runs fail on the RTL and are listed misses, and while they fail the mutant and coverage checks cannot run (doc/plan.rst, Testbench; doc/design_review.rst, row 16).
-
-The outline is fixed at the RTL freeze's coordinates (die area 24,809 um2, a goal of at most 24,810 um2 in the locked limits). The clock gates were once expected to break the port registers' spread: sign-off's check of the port registers passed at every corner (at most 37.3 ps from the mean at SS, 53.6 ps allowed). `make views` now reads every view back; on the first pass's database it passed.
+- Signal slew: a BUFx10 with 99 loads above bank 1 reached 374 ps at FF once routed, against 253 ps on the global-route estimate, and the 33-load broadcast of one variable-size compare bit reached 325 ps. The final repair's threshold swaps cannot close it. A repair fanout limit of 24 is committed and was tried from synthesis to global routing (runs/second_pass.rst); it has not been through detailed routing.
+- Testbench: `refill_duplicate_beside_new_page` (run `invalidate`) fails on the RTL (doc/design_review.rst, row 16). The fix moves the duplicate compare into the micro-TLB's entry clock-gate enables and waits for a timing run. While it fails, sign-off's mutant and coverage checks do not run.
+- Scan mode: in the recorded run the `scan_mode` run failed on the RTL and both netlists, because Verilator 5.046 did not evaluate the reset synchronizer's test-mode bypass again when the bench's class tasks changed the resets, and because the bench judged outputs while the chains shift. The bench now drives those pins through a module-level process and does not judge outputs during the shift; the run then passed on the RTL and, in gate-level runs of `signoff run --only gatesim` with an `--out` of its own, on both netlists. `scripts/reset_edges` checks the test-mode reset under Icarus in CI.
+- Release 1.0 and the hand-off views from a signed-off database are not made yet; `make views` and its read-back passed on the first pass's database.
 
 ## Using it
 
