@@ -32,7 +32,7 @@ stage() {
 }
 
 stage synth '1_*' flow/config.mk
-stage floorplan '2_*' flow/scan_flops.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
+stage floorplan '2_*' flow/scan_flops.tcl flow/floorplan_post.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 stage place '3_*' flow/pins.tcl flow/scan_chains.tcl flow/supplies.tcl
 stage cts '4_*' flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 stage route '5_*' flow/route.mk
