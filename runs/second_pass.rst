@@ -92,4 +92,4 @@ Every pin over the slew limit lies on one of two nets:
 Not checked
 -----------
 
-The fanout limit has not been through detailed routing. The test-mode gate-level runs are listed in signoff/pending with what was seen.
+The fanout limit has not been through detailed routing. In the recorded sign-off the ``scan_mode`` run failed on the RTL and on both netlists, for reasons of the bench simulator and of the bench (doc/plan.rst, Testbench); the bench mended since passed it in ``signoff run --only design,bench`` and ``--only gatesim``, each with an ``--out`` of its own, on the same netlists, but not in a whole ``make signoff``. The build folder was not emptied before the pass, so this is not the closing run from an empty folder that the closure asks for.
