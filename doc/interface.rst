@@ -336,7 +336,7 @@ Requests that meet
    * - entry write and invalidation of the same entry
      - They take effect in the order in which they reach the arrays, not the order in which they were accepted. An invalidation holds both banks from its read to its clear, so a write that reaches the arrays during that window waits and lands after the clear.
    * - two refills of one micro-TLB in one cycle
-     - One is written (``ls0`` before ``ls1``). Both are answered.
+     - One is written: ``ls0``'s, unless its page is already held, then ``ls1``'s. Both are answered.
    * - sync against lookups in flight
      - See Sync. Responses to requests accepted after the purge are not waited for.
 

@@ -182,7 +182,7 @@ A micro-TLB (``micro_tlb``) is fully associative and held in flip-flops. Each en
 
 A lookup matches an entry when it is valid, its TS equals the address space bit and EA[31:12] equals the EPN in every bit that the mask leaves clear. The lowest matching entry index answers, and the result is always one whole entry, also when entries overlap. The page offset bits of the RPN are merged from the EA for every entry beside the compare, and the answering entry is selected by a prefix OR over the match vector followed by an AND-OR mux. ``lookup_hit`` is ``lookup_valid`` and any match.
 
-A refill is written at the edge at the end of its cycle. Of several refills in one cycle, the lowest port index is taken and the others are dropped. A refill is also dropped when a valid entry of the same address space already translates its page (the request's EA[31:12], compared under the held entry's own size mask), because several misses of one page that are in flight together would otherwise fill several entries with the same page and evict others. A taken refill is written into the entry named by a round-robin victim pointer, which then advances. ``purge`` clears every valid bit at the next edge, and a refill in that cycle is not written. Entry fields load through one ``clock_gate`` per entry, and the port's request, slot and miss registers through their own gates.
+A refill is written at the edge at the end of its cycle. A refill is dropped when a valid entry of the same address space already translates its page (the request's EA[31:12], compared under the held entry's own size mask), because several misses of one page that are in flight together would otherwise fill several entries with the same page and evict others. Of the refills in one cycle that are not dropped so, the lowest port index is taken and the others are dropped. A taken refill is written into the entry named by a round-robin victim pointer, which then advances. ``purge`` clears every valid bit at the next edge, and a refill in that cycle is not written. Entry fields load through one ``clock_gate`` per entry, and the port's request, slot and miss registers through their own gates.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -687,8 +687,6 @@ The model reports a tag-half parity error for every word that a lookup or search
 The ``apb_reset`` run follows a start write (ending at edge C) directly with a read of SENSOR_CODES, which must return the previous codes. The sensor model's codes are changed just after C and again just after C+1, so the captured codes show that the sensor sampled ``start`` at C+1. The sensor model records the ``trim`` value at its pins whenever it samples ``start`` high, and counts those edges. After each start write the run checks that the sensor saw exactly one start, with the trim value just written to SENSOR_CTRL. The testbench reads these records from the sensor model and does not reach inside the design.
 
 The ``scan_mode`` run raises ``scan_en`` and then ``test_mode`` with both resets asserted, and checks that ``scan_out`` stays low while ``test_mode`` is low and that every ready output stays low. Because the reset synchronizers pass the raw resets in ``test_mode``, the run expects the ready outputs to rise at edge 131 after ``rst_n`` is released, two edges before the functional 133, and an APB-side transfer set up one edge after ``presetn`` rises to take no wait state. What the other ports do during scan shift is not specified for the RTL, and clock gates that pass their clock under ``scan_en`` are seen only by the scan shift check on the placed netlist.
-
-One run fails on the RTL and stays in as a listed miss (signoff/pending). In ``invalidate``, a refill of a page that the data micro-TLB already holds takes the write slot from a new page of the other port in the same cycle and is then dropped, so neither is written (design review row 16). While it fails, sign-off's mutant and coverage checks do not run.
 
 The bench passes ``rst_n``, ``presetn`` and ``test_mode`` to the block through a module-level process. Verilator 5.046, which sign-off's bench uses, does not evaluate the reset synchronizer's test-mode bypass again when the bench's class tasks write those signals directly: the RTL then left reset one edge late, and the synthesized netlist, whose bypass is split into gates, left reset while ``rst_n`` was still low. ``scripts/reset_edges`` checks edges 133 and 131 under Icarus as well, in CI. The monitors of responses, exceptions and ``fab_sync_ack`` do not judge the outputs while ``scan_en`` is high or at the first edge after it falls, because on the scan netlist the chains load every flop during the shift and the synchronous reset reloads them only at that edge.
 

@@ -33,7 +33,6 @@ module micro_tlb #(
   logic [ENTRIES-1:0][14:0] entry_attr;
   logic [ENTRIES-1:0]       victim;
 
-  logic [PORTS-1:0]         refill_first;
   logic [PORTS-1:0]         refill_present;
   logic                     write_enable;
   logic                     write_as;
@@ -42,7 +41,7 @@ module micro_tlb #(
   logic [23:0]              write_rpn;
   logic [14:0]              write_attr;
 
-  // refill select, lowest port first
+  // refill select, lowest port whose page no entry holds yet
   always_comb begin
     write_as = 1'b0;
     write_epn = '0;
@@ -50,7 +49,7 @@ module micro_tlb #(
     write_rpn = '0;
     write_attr = '0;
     for (int port = PORTS - 1; port >= 0; port--) begin
-      if (refill_valid[port]) begin
+      if (refill_valid[port] & ~refill_present[port]) begin
         write_as = refill_as[port];
         write_epn = refill_epn[port];
         write_mask = refill_mask[port];
@@ -61,7 +60,8 @@ module micro_tlb #(
   end
 
   // A refill of a page that an entry already translates is dropped, so that several misses of one page in flight together do not evict other pages.
-  // Each refill port is checked on its own to keep the port select out of the gate enables.
+  // A dropped refill leaves the write to the next port whose page is new, so that a duplicate does not cost another port its refill.
+  // Each refill port is checked on its own, and the enable needs only whether some port is new: the port select drives the entry data alone, not the gate enables.
   for (genvar port = 0; port < PORTS; port++) begin : g_refill
     logic [ENTRIES-1:0] covered;
 
@@ -71,14 +71,9 @@ module micro_tlb #(
 
     assign refill_present[port] = |covered;
 
-    if (port == 0) begin : g_first
-      assign refill_first[port] = refill_valid[port];
-    end else begin : g_later
-      assign refill_first[port] = refill_valid[port] & ~(|refill_valid[port-1:0]);
-    end
   end
 
-  assign write_enable = (|(refill_first & ~refill_present)) & ~purge;
+  assign write_enable = (|(refill_valid & ~refill_present)) & ~purge;
 
   // entry storage
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
