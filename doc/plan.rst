@@ -692,7 +692,7 @@ The bench passes ``rst_n``, ``presetn`` and ``test_mode`` to the block through a
 
 Each counterexample of the protocol models is a case in the ``invalidate`` run. The case of an entry write inside a by-address invalidation's read-to-clear window accepts the write at edges 0 to 3 after the invalidation, and it fails on a copy of the design that lets entry writes into the window.
 
-One control mutant of sign-off's draw survives: ``~compare_tag_as`` stuck at 0 in the second search port of the variable-size array. ``compare_tag_as`` is low only for an invalidation by ID, whose walk searches through the first port alone, so the second port never sees it low while it searches, and no test can tell the mutant apart. This is proven by ``make formal`` (``tests/formal/run.sh``, SymbiYosys with yosys-smtbmc and Yices), which asserts that ``compare_tag_as`` is high in every cycle in which the second port's ``search_valid`` is high, on every trace that starts in reset. The property is 1-inductive on the arbiter's a-stage registers. It closes by k-induction at depth 4 on the lookup arbiter with all of its inputs free (about 1 s), and again on martos_tlb with both clocks free and with the SRAM macros, the clock-gate cells and the sensor replaced by cells whose outputs are free (depth 4, two clock cycles, about 10 s). A cover on the arbiter reaches both a second-port search and a first-port search with ``compare_tag_as`` low, two cycles after reset. No cover is run on martos_tlb, where the reset walk keeps both ports idle for more than 128 cycles. The mutated term equals the original while ``compare_tag_as`` is high, so the mutant is equivalent from the first reset on. Sign-off keeps it as a survivor because its own equivalence attempt ran out of time. The ``invalidate`` run carries a by-ID invalidation whose address and space are those of an entry that must survive, which catches the same mutation in the first port.
+One control mutant of sign-off's draw survives: ``~compare_tag_as`` stuck at 0 in the second search port of the variable-size array. ``compare_tag_as`` is low only for an invalidation by ID, whose walk searches through the first port alone, so the second port never sees it low while it searches, and no test can tell the mutant apart. This is proven by ``make formal`` (``tests/formal/run.sh``, SymbiYosys with yosys-smtbmc and Yices), which asserts that ``compare_tag_as`` is high in every cycle in which the second port's ``search_valid`` is high, on every trace that starts in reset. The property is 1-inductive on the arbiter's a-stage registers. It closes by k-induction at depth 4 on the lookup arbiter with all of its inputs free (about 1 s), and again on martos_tlb with both clocks free and with the SRAM macros, the clock-gate cells and the sensor replaced by cells whose outputs are free (depth 4, two clock cycles, about 10 s). A cover on the arbiter reaches both a second-port search and a first-port search with ``compare_tag_as`` low, two cycles after reset. No cover is run on martos_tlb, where the reset walk keeps both ports idle for more than 128 cycles. The mutated term equals the original while ``compare_tag_as`` is high, so the mutant is equivalent from the first reset on. Sign-off keeps it as a survivor because its own equivalence attempt ran out of time. The ``invalidate`` run carries a by-ID invalidation whose address and space are those of an entry that must survive, which catches the same mutation in the first port. It also invalidates a nonzero ID, once from the fabric and once from the instruction port, over three rows of each bank in which every way holds a global entry, an entry of that ID and an entry of another ID, and checks by lookup that only the entries of that ID are gone. This catches a way that takes a global entry for the invalidated ID, which an earlier draw left alive in way 6 of bank 1.
 
 Protocol model
 --------------

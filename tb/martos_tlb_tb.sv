@@ -1694,6 +1694,9 @@ module martos_tlb_tb;
         expect_hit(LOAD_STORE_1, 32'h7500_0080, 1'b1, 24'h075000, attributes(4'b0000, 5'b00000, 6'b000011));
       end
 
+      // by ID with global and other-ID entries in every way of both banks
+      id_invalidation_in_every_way();
+
       // a fabric invalidation ordered by the instruction sync, and the reserved type
       install_invalidate_set();
       push_fabric(INVALIDATE_ADDRESS, 32'h7000_2000, 1'b0, 8'h00);
@@ -1886,6 +1889,75 @@ module martos_tlb_tb;
       refill_one_page_two_ports();
       refill_duplicate_beside_new_page();
       refill_other_space();
+    endtask
+
+    // sets 0x40 to 0x45, three rows of each bank. way w of row r holds kind (w + r) % 3: global, the
+    // invalidated ID or another ID, so every way of both banks holds each kind once
+    function automatic logic [31:0] every_way_page(int row, int bank, int way);
+      return 32'h3A04_0000 + 32'(way) * 32'h0010_0000 + 32'(2 * row + bank) * 32'h1000;
+    endfunction
+
+    function automatic logic [23:0] every_way_rpn(int row, int bank, int way);
+      return 24'h3A0000 + 24'((2 * row + bank) * 16 + way);
+    endfunction
+
+    task automatic id_invalidation_in_every_way();
+      logic [7:0] kind_tid[3];
+      logic [14:0] attr;
+      logic [31:0] ea;
+      string source_name;
+      int kind;
+
+      attr = attributes(4'b0000, 5'b00000, 6'b000011);
+      for (int source = 0; source < 2; source++) begin
+        kind_tid[0] = 8'h00;
+        kind_tid[1] = source == 0 ? 8'h61 : 8'h60;
+        kind_tid[2] = source == 0 ? 8'h60 : 8'h61;
+        write_register(PID0, {24'h0, kind_tid[1]});
+        write_register(PID0 + 1, {24'h0, kind_tid[2]});
+        for (int row = 0; row < 3; row++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            for (int way = 0; way < 8; way++) begin
+              write_set_assoc(every_way_page(row, bank, way), way, way % 2, kind_tid[(way + row) % 3],
+                              every_way_rpn(row, bank, way), attr);
+            end
+          end
+        end
+        for (int row = 0; row < 3; row++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            for (int way = 0; way < 8; way++) begin
+              expect_hit((way + bank) % 3, every_way_page(row, bank, way) + 32'h10, way % 2, every_way_rpn(row, bank, way), attr);
+            end
+          end
+        end
+
+        // the address and space given are those of a global entry, which must not count
+        if (source == 0) begin
+          source_name = "fabric";
+          fabric_invalidate(INVALIDATE_ID, every_way_page(0, 1, 6), 1'b0, kind_tid[1]);
+        end else begin
+          source_name = "instruction port";
+          local_invalidate(INVALIDATE_ID, every_way_page(0, 1, 6), 1'b0, kind_tid[1]);
+          run(OP_SYNC, 32'h0, 32'h0);
+        end
+
+        for (int row = 0; row < 3; row++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            for (int way = 0; way < 8; way++) begin
+              kind = (way + row) % 3;
+              ea = every_way_page(row, bank, way) + 32'h20;
+              if (kind == 1) begin
+                expect_array_miss((way + bank) % 3, ea, way % 2);
+              end else begin
+                expect_hit((way + bank) % 3, ea, way % 2, every_way_rpn(row, bank, way), attr);
+              end
+              check(ports[(way + bank) % 3].last_response.miss == (kind == 1),
+                    $sformatf("invalidate by ID %02h from the %s: bank %0d way %0d row %0d with TID %02h %s", kind_tid[1],
+                              source_name, bank, way, row, kind_tid[kind], kind == 1 ? "was kept" : "was removed"));
+            end
+          end
+        end
+      end
     endtask
 
     task automatic settle();
