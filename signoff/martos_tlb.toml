@@ -234,6 +234,7 @@ name = "sensor_drop_over"
 build = "python3 tests/cases/raise_sensor_drop.py"
 command = "scripts/sensor_ir"
 says = "sensor_ir: FAIL worst drop at the sensor"
+needs = ["build/signoff/martos_tlb/ir/VDD.voltage.csv", "build/signoff/martos_tlb/ir/VSS.voltage.csv", "build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 release = true
 
 [[fault]]
