@@ -20,7 +20,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts route final signoff ci function early own-checks own-checks-final views ci-layout
+.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts route final signoff release ci function early own-checks own-checks-final views ci-layout
 
 sources:
 	flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -85,6 +85,10 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-final || status=1; \
 	exit $$status
+
+# the release bars on the database of make signoff and the views of make views. A folder of its own keeps the sign-off's drop results, which a fault reads.
+release:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 own-checks-final:
 	scripts/xcheck $(FINAL_NETLIST) --out build/checks/xcheck_final
