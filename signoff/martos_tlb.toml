@@ -231,10 +231,10 @@ needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "sensor_drop_over"
-build = "python3 tests/cases/raise_sensor_drop.py"
-command = "scripts/sensor_ir"
+build = "python3 tests/cases/raise_sensor_drop.py tests/cases/sensor_nodes/VDD.voltage.csv"
+command = "scripts/sensor_ir --ir tests/cases/sensor_nodes"
 says = "sensor_ir: FAIL worst drop at the sensor"
-needs = ["build/signoff/martos_tlb/ir/VDD.voltage.csv", "build/signoff/martos_tlb/ir/VSS.voltage.csv", "build/flow/results/asap7/martos_tlb/base/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 release = true
 
 [[fault]]
