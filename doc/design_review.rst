@@ -121,7 +121,7 @@ A micro-TLB drops a refill when a valid entry of the same address space already 
    * - 16
      - The data micro-TLB is empty. ``ls0`` requests P at edges 0 and 1, and ``ls1`` requests S in the other bank at edge 1. P is written at edge 6. The second P and S are looked up together and both refill in the cycle that ends at edge 7. ``ls0`` is chosen first and then dropped as a duplicate of the entry written at edge 6, so nothing is written. S is lost, and its next access misses the micro-TLB again. The interface row for two refills in one cycle says that one is written.
      - low
-     - A duplicate is excluded from the port choice, so that S is written ("Martos-TLB specification", Micro-TLB). The entry clock-gate enables need only whether some refill is new, which is as deep as before; the duplicate compare now also drives the select of the entry data, whose registers had 138 ps of setup slack at SS on the second full pass against 53 ps at the gate enables. Until the next routed run the timing of that data path is an estimate. The loss before the fix was one extra second-level lookup for S, never a wrong translation.
+     - A duplicate is excluded from the port choice, so that S is written ("Martos-TLB specification", Micro-TLB). The entry clock-gate enables need only whether some refill is new, which is as deep as before; the duplicate compare now also drives the select of the entry data, whose registers had 138 ps of setup slack at SS on the second full pass against 53 ps at the gate enables. In the closing pass they keep 32.7 ps at SS, and the gate enables 25.9 ps (runs/closing_pass.rst). The loss before the fix was one extra second-level lookup for S, never a wrong translation.
      - ``refill_duplicate_beside_new_page`` in ``test=invalidate``. It failed on the RTL before the fix and passes after it (bench run of sign-off).
    * - 17
      - Variable-size entry 29 maps 4 KB at 0xE0A00000, and entry 30 maps 64 KB at the same base (overlapping entries, which is a software error). Entry 29 is held, and a miss at 0xE0A01000 refills entry 30. If "its EPN" means the entry's base page, the held 4 KB entry translates it and the refill is dropped. Then 0xE0A01000 misses the micro-TLB on every access. The plan does not say which EPN is compared.

@@ -702,4 +702,4 @@ The invalidation, sync and refill rules are a coherence protocol, and they are m
 RTL freeze
 ----------
 
-The RTL is frozen at commit ce8be5a, the last commit that changed ``rtl/``. The first full pass to GDS and the whole sign-off run on it called for no RTL change. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.
+The RTL was frozen at commit ce8be5a. The first full pass to GDS and the whole sign-off run on it called for no RTL change. One change followed, at commit bf28b3b, for a failing testbench case of design review row 16: the data micro-TLB skips a duplicate refill when it chooses the port to write. Release 1.0 carries the RTL of bf28b3b. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.

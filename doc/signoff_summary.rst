@@ -1,7 +1,7 @@
 Timing and IR summary
 =====================
 
-Every figure below comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit 0074b7e (RTL of commit ce8be5a), the second sign-off of the second full pass (runs/second_pass.rst), whose verdict was SIGNOFF OPEN with 24 checks passed. The block is therefore not signed off: signal slew and the testbench items listed in signoff/pending are open. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
+Every figure below comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit caf1cf7 (RTL of commit bf28b3b), the sign-off of the closing pass (runs/closing_pass.rst), built from an empty build folder. Its verdict was SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``signoff run --release`` on the same database) gave SIGNOFF PASS with 30 checks passed (not applicable: frozen, antenna, rebuilt, levels). The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
 
 Setup and hold
 --------------
@@ -15,37 +15,37 @@ Setup and hold
      - Hold
      - Worst hold path
    * - func, SS
-     - +8.8
-     - ``u_ls0_port.lookup_ea[14]`` to ``u_ls0_port.g_slot[5].data[5]``
-     - +20.8
-     - ``u_if_port.g_slot[4].data[1]`` to ``u_if_port.miss_ea[25]`` (SI)
+     - +9.5
+     - ``u_assist.readback`` to ``u_assist.mas1_tsize[2]``
+     - +14.6
+     - ``u_if_port.g_slot[2].data[32]`` to ``u_if_port.g_slot[5].data[38]`` (SI)
    * - func, TT
-     - +213.8
-     - ``fab_valid`` to the fabric port's clock-gate enable
-     - +12.3
-     - ``u_arbiter.c_ea[63]`` to ``key_tag[11]`` of bank 1 (SI)
+     - +161.0
+     - ``u_core_reset_sync.second_stage`` to ``fab_ready``
+     - +9.9
+     - as at SS
    * - func, FF
-     - +286.5
-     - ``fab_valid`` to the fabric port's clock-gate enable
-     - +3.3
-     - ``u_arbiter.dhit_ea[1]`` to ``u_apb.dhit_address[1]``
+     - +241.7
+     - as at TT
+     - +4.1
+     - ``scan_in[0]`` to ``u_imicro.g_entry[2].rpn[19]`` (SI)
    * - shift, SS
-     - +550.6
-     - ``u_apb.hold_index[0]`` to ``u_apb.core_read_data[16]``
-     - +20.8
+     - +529.3
+     - ``u_apb.hold_index[0]`` to ``u_apb.parity_log_row[0]``
+     - +14.6
      - as in func
    * - shift, TT
-     - +707.4
+     - +698.1
      - as at SS
-     - +12.3
+     - +9.9
      - as in func
    * - shift, FF
-     - +795.6
+     - +795.2
      - as at SS
-     - +3.3
+     - +4.1
      - as in func
 
-Output setup from the block's registers to its ports has 96.9 ps or more at SS, and recovery of the reset synchronizers 446.2 ps. The final step of the flow swapped the threshold flavour of 77 cells on the routed database to reach these figures.
+Into registers, the worst setup at TT and FF is from ``fab_valid`` to the fabric port's clock-gate enable (+188.0 and +272.8 ps). Output setup from the block's registers to its ports has 17.2 ps or more at SS (``ls1_req_ready``, launched by the core reset synchronizer), and recovery of the reset synchronizers 509.0 ps. The final step of the flow swapped the threshold flavour of 38 cells on the routed database to reach these figures: 37 on the paths of the five setup endpoints under its target and the driver of one net over the slew limit, 18 of them to LVT and 20 to SLVT. No hold endpoint was under its target.
 
 Ports
 -----
@@ -62,24 +62,26 @@ Each budget is counted from the mean clock arrival at the port registers. The sl
      - Hold FF
    * - ``if_*``, ``ls0_*``, ``ls1_*``
      - 375 ps
-     - +129.3
-     - +28.6
-     - +10.2
+     - +17.2
+     - +38.0
+     - +13.3
    * - ``cmd_*``, ``exc_*``
      - 480 ps
-     - +96.9
-     - +48.5
-     - +11.2
+     - +135.2
+     - +44.8
+     - +13.8
    * - ``fab_*``
      - 535 ps
-     - +80.0
-     - +27.6
-     - +10.6
+     - +17.9
+     - +24.4
+     - +11.2
    * - ``apb_*``, ``sensor_alarm``
      - 5 ns
-     - +4275.2
-     - +43.5
-     - +11.9
+     - +4334.1
+     - +41.4
+     - +10.1
+
+The worst setup at the translation, instruction and fabric ports is on a ready output (``ls1_req_ready``, ``cmd_ready`` and ``fab_ready``), launched by the core reset synchronizer.
 
 Clock tree
 ----------
@@ -92,19 +94,19 @@ Clock tree
      - TT
      - FF
    * - mean arrival of ``clk`` at its port registers
-     - 365.9 ps
-     - 274.4 ps
-     - 223.5 ps
+     - 357.6 ps
+     - 268.1 ps
+     - 218.2 ps
    * - worst port register from that mean (limit 53.6 ps)
-     - 35.5 ps
-     - 29.0 ps
-     - 25.8 ps
+     - 18.4 ps
+     - 19.5 ps
+     - 20.5 ps
    * - mean arrival of ``pclk`` at its port registers
-     - 176.6 ps
-     - 136.2 ps
-     - 114.1 ps
+     - 175.3 ps
+     - 135.5 ps
+     - 113.4 ps
 
-The widest spread of ``clk`` arrivals over all registers is 95.7 ps, and the worst clock pin slew at TT is 53.5 ps (limit 60 ps) on 7,196 clock pins. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them; the set-associative and variable-size read paths close with that delay in the setup figures above.
+The widest spread of ``clk`` arrivals over all registers is 59.2 ps, and the worst clock pin slew at TT is 49.1 ps (limit 60 ps) on 7,196 clock pins. The worst port register is ``u_ls1_port.rsp_rpn[23]`` at every corner. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them; the set-associative and variable-size read paths close with that delay in the setup figures above.
 
 Sensor interface
 ----------------
@@ -118,14 +120,14 @@ The sensor's ``start`` and ``trim`` inputs carry their 150 ps setup and 30 ps ho
      - SS
      - FF
    * - setup into ``start`` and ``trim``
-     - +9,555
-     - +9,695
+     - +9,653
+     - +9,734
    * - hold into ``start`` and ``trim``
-     - +53.9
-     - +9.4
+     - +61.3
+     - +12.7
    * - codes into the APB registers, setup
-     - +9,463
-     - +9,499
+     - +9,414
+     - +9,476
 
 Static drop
 -----------
@@ -167,16 +169,16 @@ Power, size and utilization
    * - Figure
      - Value
    * - power at the workload, TT
-     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 3.0)
+     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 2.9)
    * - cells without fill, tap and decap
-     - 45,770 (38,955 synthesized, 7,196 registers)
+     - 46,100 (39,167 synthesized, 7,196 registers)
    * - SLVT share
-     - 12.8% (5,879 cells), limit 35%
+     - 11.5% (5,285 cells), limit 35%
    * - standard cell area
-     - 6,822.6 um2
+     - 6,832.1 um2
    * - utilization of the core
      - 55.5%
    * - die
      - 308.605 by 80.391 um, 24,809 um2 (goal at most 24,810)
    * - signal wire
-     - 453,739 um, 548,052 vias, no wire above M7
+     - 462,140 um, 557,861 vias, no wire above M7

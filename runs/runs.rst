@@ -127,3 +127,14 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - 45,988
      - 12,804 with macros
      - :doc:`second_pass`
+   * - closing pass
+     - RTL of bf28b3b, 24 entries
+     - GDS and ``make signoff`` at caf1cf7 from an empty build folder (SIGNOFF PASS, 28 checks passed)
+     - +9.5 at sign-off (SS)
+     - 0 at sign-off
+     - +4.1 at sign-off (FF)
+     - 0
+     - 0; sign-off routing, DRC and LVS passed
+     - 46,100 without fill, tap and decap
+     - 6,832 without macros (sign-off figure)
+     - :doc:`closing_pass`
