@@ -86,7 +86,7 @@ signoff: final
 	$(MAKE) --no-print-directory -k own-checks-final || status=1; \
 	exit $$status
 
-# the release bars on the database of make signoff and the views of make views. A folder of its own keeps the sign-off's drop results, which a fault reads.
+# the release bars on the database of make signoff and the views of make views. A folder of its own keeps the sign-off's drop results, which scripts/sensor_ir and tests/cases/sensor_nodes.py read.
 release:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 

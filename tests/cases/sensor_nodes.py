@@ -8,11 +8,12 @@ source = Path(sys.argv[1] if len(sys.argv) > 1 else "build/signoff/martos_tlb/ir
 target = Path(__file__).with_suffix("")
 target.mkdir(exist_ok=True)
 for net in ("VDD", "VSS"):
-    with open(source / f"{net}.voltage.csv", newline="") as stream:
+    name = f"{net}.voltage.csv"
+    with open(source / name, newline="") as stream:
         rows = list(csv.reader(stream))
     kept = [rows[0]] + [row for row in rows[1:] if row[0] == "u_sensor"]
     if len(kept) < 2:
-        sys.exit(f"{source / f'{net}.voltage.csv'} has no u_sensor node")
-    with open(target / f"{net}.voltage.csv", "w", newline="") as stream:
+        sys.exit(f"{source / name} has no u_sensor node")
+    with open(target / name, "w", newline="") as stream:
         csv.writer(stream, lineterminator="\n").writerows(kept)
-    print(f"{target / f'{net}.voltage.csv'}: {len(kept) - 1} sensor nodes")
+    print(f"{target / name}: {len(kept) - 1} sensor nodes")
