@@ -130,3 +130,23 @@ A micro-TLB drops a refill when a valid entry of the same address space already 
      - ``refill_overlapping_sizes`` in ``test=variable_size``. It passes on the current RTL and fails on a copy that also applies the refill's mask.
 
 The other cases were worked through and found sound, and they pass on the current RTL. Every response also matched the reference model. If one port issues P, Q and P, only the first P is written. The same holds for ``ls0`` P followed by ``ls1`` Q and P, and for two 4 KB pages of one 64 KB variable-size entry when one of them also has a set-associative entry. In each of these cases Q is still held, and P is evicted, after one fewer new page than the micro-TLB has entries. When both data ports miss P at one edge, or hit one 64 KB entry from opposite banks in one cycle, one entry is written and it serves both ports. The same EA in address spaces 0 and 1 keeps two entries, in either order, on the fetch port and on the data ports. In the sweeps, two misses of one page are in flight at offsets from -4 to 10 cycles around a change. The changes are a set-associative rewrite, a rewrite of a 64 KB variable-size entry to 4 KB, a PID0 move between two entries of one page with other IDs, a PID rewrite, local and fabric invalidations of a neighbouring page, and a local invalidation of the page itself. In none of these sweeps was a stale translation answered after the change completed. The page's next refill was always kept, and no request was left unanswered. A 4 KB refill under a held 64 KB entry is dropped. After that the 64 KB entry answers the 4 KB page, which the overlap rule accepts. Each case fails on at least one copy of the RTL that has a matching fault. The faults are no drop, a drop that ignores the address space, a drop that ignores the valid bit, and a refill that ignores the fresh bit. Three parts catch none of these faults, because a duplicate written right after its original leaves the same pages held at every later step. They are the same-edge miss, the same-cycle pair and the 4 KB refill under a held 64 KB entry, and they check only the answers and the later hits. The timing of the duplicate compare was not reviewed.
+
+Parity enable and the micro-TLBs
+--------------------------------
+
+A micro-TLB answers without a parity check, so the check applies only to translations loaded after it was turned on. For an automotive part a safety check that is switched on must cover every translation answered from then on, and the specification now has a CONFIG write that turns checking on purge both micro-TLBs ("Martos-TLB interface", APB register map and its parity paragraph).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - Checking is off. A page whose word has a bad data half is looked up on the fetch port and refilled into the instruction micro-TLB, and a page with a bad tag half into the data micro-TLB. CONFIG is then written with bit 0 set. The next lookup of each page is answered from its micro-TLB at latency 1 as a hit, so a translation whose word is known to be bad is used after the check was switched on, and no error is counted or raised.
+     - high
+     - A CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, under the rules of a PID write. A write that keeps or clears the enable purges nothing. The RTL change is the term ``parity_enable_purge`` in ``apb_slave``, ORed with ``pid_purge`` at the top level, and release 1.1 carries it into the release 1.0 layout as an engineering change order.
+     - ``config_enable_purge`` in ``test=parity``. It fails on the release 1.0 RTL (14 errors, the first at cycle 79,766: the bad fetch page answered at latency 1 as a hit) and passes on the changed RTL, in the bench run of sign-off. Three hand-made faults of the new term, each in a copy of the RTL (without the enable's old value, without the written bit, and without the CONFIG decode), are each caught by it. A lookup in flight at the enabling edge and the restart of a sync's wait by this purge are not exercised by the testbench, because it cannot place the CONFIG write on a chosen ``clk`` edge. They rest on the purge path that PID writes share.

@@ -294,7 +294,7 @@ Every invalidation, from the fabric or the instruction port, spares variable-siz
    * - all
      - every entry
 
-An entry write and any invalidation purge both micro-TLBs at the edge of their last array write, and a write of PID0, PID1 or PID2 at the edge that writes the PID. A lookup that started before a purge is answered normally, but its translation is not kept in a micro-TLB after the purge: if it is answered after the purge it is not written, and if it was written before the purge the purge clears it.
+An entry write and any invalidation purge both micro-TLBs at the edge of their last array write, a write of PID0, PID1 or PID2 at the edge that writes the PID, and a CONFIG write that sets the parity check enable from 0 to 1 at the ``clk`` edge that writes CONFIG. A lookup that started before a purge is answered normally, but its translation is not kept in a micro-TLB after the purge: if it is answered after the purge it is not written, and if it was written before the purge the purge clears it.
 
 Sync
 ~~~~
@@ -307,7 +307,7 @@ The fabric raises ``fab_sync`` and holds it until ``fab_sync_ack`` rises. The bl
 
 From the cycle in which ``fab_sync_ack`` is first high, no response carries a translation that those invalidations removed. An invalidation accepted at the very edge that first samples ``fab_sync`` high may or may not be covered, and the fabric must not rely on either. ``fab_sync_ack`` stays high until ``fab_sync`` is sampled low and falls at the next edge. The fabric must not raise ``fab_sync`` again until ``fab_sync_ack`` is low. Instruction 6 completes under the same three conditions, counted from the edge that accepts it.
 
-Without contention the acknowledge of an invalidate-all comes within 132 edges of its acceptance. Under traffic the sync has no fixed bound: every purge restarts the wait for the requests then held, so a stream of purges from other invalidations, entry writes or PID writes, with requests held in a port, delays it.
+Without contention the acknowledge of an invalidate-all comes within 132 edges of its acceptance. Under traffic the sync has no fixed bound: every purge restarts the wait for the requests then held, so a stream of purges from other invalidations, entry writes, PID writes or CONFIG writes that turn parity checking on, with requests held in a port, delays it.
 
 Requests that meet
 ------------------
@@ -407,7 +407,7 @@ Registers on the APB side answer in the access phase with no wait state. Core-si
      - CONFIG
      - core
      - RW
-     - [0] parity check enable (reset 1); [2:1] parity inject (0 off, 1 tag half, 2 data half, 3 both), cleared by the next entry write, which it affects
+     - [0] parity check enable (reset 1), whose write from 0 to 1 purges both micro-TLBs; [2:1] parity inject (0 off, 1 tag half, 2 data half, 3 both), cleared by the next entry write, which it affects
    * - 0x010
      - PARITY_LOG
      - core
@@ -449,7 +449,7 @@ Registers on the APB side answer in the access phase with no wait state. Core-si
      - RW
      - [1] droop alarm; [0] temperature alarm; write 1 to clear; [9] droop alarm enable, [8] temperature alarm enable (reset 0b11)
 
-A way reports a tag-half parity error for every word that a lookup or search reads, because the bad bit may lie in the tag, and a data-half error only when its tag, TS and TID match. A 32x46 row is checked only when its variable-size entry hits. A way with an error never takes part in a double hit. A CONFIG write does not purge the micro-TLBs, so translations already held there are not checked again after parity checking is turned on.
+A way reports a tag-half parity error for every word that a lookup or search reads, because the bad bit may lie in the tag, and a data-half error only when its tag, TS and TID match. A 32x46 row is checked only when its variable-size entry hits. A way with an error never takes part in a double hit. A CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, under the same rules as a PID write (see Invalidation): a lookup in flight at that edge is answered, but its translation is not kept, and the purge restarts a sync's wait for the requests then held. So every translation answered from a micro-TLB after that edge was loaded by a lookup that checked parity. A CONFIG write that leaves the enable as it was, or clears it, purges nothing.
 
 Parity inject writes the next entry with the selected parity bits inverted. For a variable-size entry any nonzero value inverts the parity of its 32x46 row. A parity error is counted and logged at the lookup that finds it.
 

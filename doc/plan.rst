@@ -352,7 +352,7 @@ A variable-size entry keeps its tag in flip-flops and its translation in the 32x
 Parity checking
 ~~~~~~~~~~~~~~~
 
-Parity is checked only by lookups and searches, and only while CONFIG[0] is set. A way reports a tag-half error for every word that a lookup reads, because the bad bit may be in the tag. It reports a data-half error only when its tag, TS and TID match. A way with either error misses. A 32x46 row is checked only when its entry hits, and a bad row makes the whole lookup a miss. ``exc_parity`` rises with the miss response of a lookup that found an error. A lookup that found an error but hits in another entry answers normally and raises no exception. One parity event and one double-hit event are logged per cycle. Bank 0's lookup goes first, and within a lookup a 32x46 error goes before a way error. For a 32x46 error PARITY_LOG gives bank 0 and row 0.
+Parity is checked only by lookups and searches, and only while CONFIG[0] is set. A way reports a tag-half error for every word that a lookup reads, because the bad bit may be in the tag. It reports a data-half error only when its tag, TS and TID match. A way with either error misses. A 32x46 row is checked only when its entry hits, and a bad row makes the whole lookup a miss. ``exc_parity`` rises with the miss response of a lookup that found an error. A lookup that found an error but hits in another entry answers normally and raises no exception. One parity event and one double-hit event are logged per cycle. Bank 0's lookup goes first, and within a lookup a 32x46 error goes before a way error. For a 32x46 error PARITY_LOG gives bank 0 and row 0. A micro-TLB does not check parity, so a CONFIG write that turns checking on purges both micro-TLBs (Purge and refill), and every translation that a micro-TLB answers after it was loaded by a lookup that checked parity.
 
 Arbiter
 ~~~~~~~
@@ -406,7 +406,7 @@ A clear writes only the ways whose compare, registered beside the way, matched. 
 Purge and refill
 ~~~~~~~~~~~~~~~~
 
-The purge pulse is high in the cycle whose ending edge makes a change's last array write: an entry write, an address clear, the last ID clear, the last all clear and the boot write. A PID write purges in the cycle whose ending edge writes the PID. At that edge the micro-TLBs clear their valid bits, every lookup then in the pipeline loses its fresh bit, and so does a lookup loaded into the lookup register at that edge. A refill is written only for a lookup that hits and is still fresh. A stale lookup is still answered.
+The purge pulse is high in the cycle whose ending edge makes a change's last array write: an entry write, an address clear, the last ID clear, the last all clear and the boot write. A PID write purges in the cycle whose ending edge writes the PID, and so does a CONFIG write that sets the parity check enable from 0 to 1 in the cycle whose ending edge writes CONFIG: ``apb_slave`` raises ``parity_enable_purge`` for a CONFIG write whose bit 0 is 1 while the enable is 0, and the top level ORs it with ``pid_purge`` into the arbiter's register purge. At that edge the micro-TLBs clear their valid bits, every lookup then in the pipeline loses its fresh bit, and so does a lookup loaded into the lookup register at that edge. A refill is written only for a lookup that hits and is still fresh. A stale lookup is still answered.
 
 Invalidate engine
 ~~~~~~~~~~~~~~~~~
@@ -664,7 +664,7 @@ The top-level testbench ``martos_tlb_tb`` drives every port of one ``martos_tlb`
    * - ``variable_size``
      - all page sizes, paired variable-size hits, overlapping entries, refills of overlapping pages and the double-hit log
    * - ``parity``
-     - injected tag, data and 32x46 errors, a good protected entry over a bad way, two errors in one cycle, and both log counters at saturation
+     - injected tag, data and 32x46 errors, a good protected entry over a bad way, two errors in one cycle, both log counters at saturation, and the micro-TLB purge of a CONFIG write that turns checking on
    * - ``core_reset``, ``apb_reset``
      - each reset alone in traffic, with an access in the first cycle after it, and the sensor's start timing and trim
    * - ``scan_mode``
@@ -682,7 +682,7 @@ The model keeps every state of the arrays and registers that an outstanding requ
 * With overlapping entries, any one matching entry's whole translation is accepted.
 * The fields of an entry that an invalidation matched are undefined, and the first read-back of them is taken as their value.
 
-The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. When the lookups of both banks reach M at one edge and both find an error, PARITY_COUNT goes up by one and PARITY_LOG takes bank 0's error, whichever port issued it, and ``exc_parity`` is high for the one cycle of their miss responses. A bad data half in a word with V clear is not reported, because the word cannot match. A stream of 65,538 lookups, each hitting both arrays beside a way with a bad tag half, brings PARITY_COUNT and DHIT_COUNT to 0xFFFF, where they stay while PARITY_LOG and DHIT_EA follow the last event. The counters are driven there by traffic, because the testbench does not reach inside the design.
+The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. When the lookups of both banks reach M at one edge and both find an error, PARITY_COUNT goes up by one and PARITY_LOG takes bank 0's error, whichever port issued it, and ``exc_parity`` is high for the one cycle of their miss responses. A bad data half in a word with V clear is not reported, because the word cannot match. A stream of 65,538 lookups, each hitting both arrays beside a way with a bad tag half, brings PARITY_COUNT and DHIT_COUNT to 0xFFFF, where they stay while PARITY_LOG and DHIT_EA follow the last event. The counters are driven there by traffic, because the testbench does not reach inside the design. The run ends by refilling a page with a bad data half into the instruction micro-TLB and one with a bad tag half into the data micro-TLB while checking is off, and then setting CONFIG[0]: the next lookup of each page must miss from the second level with ``exc_parity``, counted and logged. Before that, CONFIG writes that keep the enable at 1 or at 0, change only the inject field, or clear the enable, and a PARITY_COUNT write with bit 0 set while checking is off, must leave a page held in each micro-TLB answering at latency 1.
 
 The ``apb_reset`` run follows a start write (ending at edge C) directly with a read of SENSOR_CODES, which must return the previous codes. The sensor model's codes are changed just after C and again just after C+1, so the captured codes show that the sensor sampled ``start`` at C+1. The sensor model records the ``trim`` value at its pins whenever it samples ``start`` high, and counts those edges. After each start write the run checks that the sensor saw exactly one start, with the trim value just written to SENSOR_CTRL. The testbench reads these records from the sensor model and does not reach inside the design.
 
@@ -702,4 +702,4 @@ The invalidation, sync and refill rules are a coherence protocol, and they are m
 RTL freeze
 ----------
 
-The RTL was frozen at commit ce8be5a. The first full pass to GDS and the whole sign-off run on it called for no RTL change. One change followed, at commit bf28b3b, for a failing testbench case of design review row 16: the data micro-TLB skips a duplicate refill when it chooses the port to write. Release 1.0 carries the RTL of bf28b3b. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.
+The RTL was frozen at commit ce8be5a. The first full pass to GDS and the whole sign-off run on it called for no RTL change. One change followed, at commit bf28b3b, for a failing testbench case of design review row 16: the data micro-TLB skips a duplicate refill when it chooses the port to write. Release 1.0 carries the RTL of bf28b3b. A second change came after release 1.0, for release 1.1: a CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs. Before it, translations already held in a micro-TLB were answered unchecked after parity checking was turned on, which a safety check that is switched on must not allow. The change is one AND term in ``apb_slave`` and one OR at the top level, and it is made in the layout of release 1.0 as an engineering change order (doc/floorplan.rst, Engineering change order). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.

@@ -27,6 +27,7 @@ module apb_slave (
   input  logic [9:0]  sensor_droop_code,
 
   output logic        parity_check_enable,
+  output logic        parity_enable_purge,
   output logic [1:0]  parity_inject,
   input  logic        parity_inject_taken,
   input  logic        parity_event,
@@ -386,6 +387,9 @@ module apb_slave (
   end
 
   assign parity_check_enable = check_enable;
+
+  // a CONFIG write that turns parity checking on purges the micro-TLBs at the edge that writes it
+  assign parity_enable_purge = config_write & hold_data[0] & ~check_enable;
   assign parity_inject = inject;
 
   // An event in the cycle of a clear is counted after the clear. The clear

@@ -128,6 +128,11 @@ module martos_tlb #(
   logic [1:0]            op_ready;
   logic                  ops_done;
   logic                  pid_purge;
+  logic                  parity_enable_purge;
+  logic                  register_purge;
+
+  // the arbiter purges the micro-TLBs for a PID write and for a CONFIG write that turns parity checking on
+  assign register_purge = pid_purge | parity_enable_purge;
 
   logic [2:0][7:0]       pids;
   logic [7:0]            search_pid;
@@ -438,7 +443,7 @@ module martos_tlb #(
     .op_purge              (op_purge),
     .op_ready              (op_ready),
     .ops_done              (ops_done),
-    .pid_purge             (pid_purge),
+    .pid_purge             (register_purge),
     .pids                  (pids),
     .search_pid            (search_pid),
     .parity_check_enable   (parity_check_enable),
@@ -691,6 +696,7 @@ module martos_tlb #(
     .sensor_temp_code    (sensor_temp_code),
     .sensor_droop_code   (sensor_droop_code),
     .parity_check_enable (parity_check_enable),
+    .parity_enable_purge (parity_enable_purge),
     .parity_inject       (parity_inject),
     .parity_inject_taken (parity_inject_taken),
     .parity_event        (parity_event),

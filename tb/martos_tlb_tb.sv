@@ -1266,8 +1266,12 @@ module martos_tlb_tb;
       check((value & mask) == (expected & mask), $sformatf("APB %03h reads %08h, expected %08h", address, value, expected));
     endtask
 
+    bit config_purged;
+
+    // config_purged records whether the write emptied both micro-TLBs
     task automatic write_config(logic [31:0] value);
       tlb_model state;
+      config_purged = current().config_write_purges(value);
       apb_write(APB_CONFIG, value);
       if (current().parity_check != value[0]) begin
         check(ports_idle(), "testbench changed the parity check with translations in flight");
@@ -2513,6 +2517,90 @@ module martos_tlb_tb;
       data_half_with_v_clear();
       two_errors_in_one_cycle();
       log_saturation();
+      config_enable_purge();
+    endtask
+
+    // a page refilled while checking is off must not be answered by a micro-TLB once checking is
+    // on. every other CONFIG write leaves the micro-TLBs as they are
+    task automatic config_enable_purge();
+      logic [31:0] kept_fetch;
+      logic [31:0] kept_data;
+      logic [31:0] bad_fetch;
+      logic [31:0] bad_data;
+      logic [31:0] writes[$];
+      logic [14:0] attr;
+      int exceptions;
+
+      kept_fetch = 32'h9A0C_0000;
+      kept_data = 32'h9A0C_1000;
+      bad_fetch = 32'h9A0C_2000;
+      bad_data = 32'h9A0C_3000;
+      attr = attributes(4'b0000, 5'b00000, 6'b000011);
+
+      // bad words written with checking on, then the good pages refilled
+      write_config(32'h5);
+      write_set_assoc(bad_fetch, 3, 1'b0, 8'h00, 24'h09A0C2, attr);
+      write_config(32'h3);
+      write_set_assoc(bad_data, 3, 1'b0, 8'h00, 24'h09A0C3, attr);
+      write_set_assoc(kept_fetch, 2, 1'b0, 8'h00, 24'h09A0C0, attr);
+      write_set_assoc(kept_data, 2, 1'b0, 8'h00, 24'h09A0C1, attr);
+      expect_second_level(FETCH, kept_fetch + 32'h10, 1'b0, "CONFIG purge, first fetch of the kept page");
+      expect_second_level(LOAD_STORE_0, kept_data + 32'h10, 1'b0, "CONFIG purge, first load of the kept page");
+
+      // 1 to 1, inject set and cleared, 1 to 0, 0 to 0, and inject with checking off
+      writes = '{32'h1, 32'h3, 32'h1, 32'h0, 32'h0, 32'h4};
+      foreach (writes[index]) begin
+        write_config(writes[index]);
+        check(!config_purged, $sformatf("the model purges the micro-TLBs for CONFIG write %0h", writes[index]));
+        expect_micro_hit(FETCH, kept_fetch + 32'h20, 1'b0, $sformatf("CONFIG write %0h purged the fetch micro-TLB", writes[index]));
+        expect_micro_hit(LOAD_STORE_1, kept_data + 32'h20, 1'b0, $sformatf("CONFIG write %0h purged the data micro-TLB", writes[index]));
+      end
+
+      // only CONFIG purges: another core-side write with bit 0 set, while checking is off
+      apb_write(APB_PARITY_COUNT, 32'h1);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      expect_micro_hit(FETCH, kept_fetch + 32'h28, 1'b0, "a PARITY_COUNT write purged the fetch micro-TLB");
+      expect_micro_hit(LOAD_STORE_1, kept_data + 32'h28, 1'b0, "a PARITY_COUNT write purged the data micro-TLB");
+      expect_logs();
+
+      // with checking off the bad data half of the fetch page and the bad tag half of the data page
+      // go unseen, and both pages are refilled
+      expect_hit(FETCH, bad_fetch + 32'h10, 1'b0, 24'h09A0C2, attr);
+      expect_micro_hit(FETCH, bad_fetch + 32'h20, 1'b0, "CONFIG purge, bad page refilled with checking off");
+      expect_hit(LOAD_STORE_0, bad_data + 32'h10, 1'b0, 24'h09A0C3, attr);
+      expect_micro_hit(LOAD_STORE_1, bad_data + 32'h20, 1'b0, "CONFIG purge, bad page refilled with checking off");
+      expect_micro_hit(FETCH, kept_fetch + 32'h30, 1'b0, "CONFIG purge, kept page before checking is turned on");
+      expect_micro_hit(LOAD_STORE_0, kept_data + 32'h30, 1'b0, "CONFIG purge, kept page before checking is turned on");
+
+      // checking on: both bad pages miss from the second level with exc_parity
+      exceptions = parity_exceptions;
+      write_config(32'h1);
+      check(config_purged, "the model keeps the micro-TLBs over the CONFIG write that turns checking on");
+      expect_second_level(FETCH, bad_fetch + 32'h30, 1'b0, "CONFIG write 0 to 1 left the bad page in the fetch micro-TLB");
+      check(ports[FETCH].last_response.miss, "the bad fetch page hit after checking was turned on");
+      note_lookup(bad_fetch + 32'h30, 1'b0);
+      expect_logs();
+      check(parity_exceptions == exceptions + 1, "exc_parity was not raised once for the bad fetch page after checking was turned on");
+      expect_second_level(LOAD_STORE_1, bad_data + 32'h30, 1'b0, "CONFIG write 0 to 1 left the bad page in the data micro-TLB");
+      check(ports[LOAD_STORE_1].last_response.miss, "the bad data page hit after checking was turned on");
+      note_lookup(bad_data + 32'h30, 1'b0);
+      expect_logs();
+      check(parity_exceptions == exceptions + 2, "exc_parity was not raised once for the bad data page after checking was turned on");
+
+      // the good pages were purged too, and refill again
+      expect_second_level(FETCH, kept_fetch + 32'h40, 1'b0, "CONFIG write 0 to 1 left the kept page in the fetch micro-TLB");
+      expect_micro_hit(FETCH, kept_fetch + 32'h50, 1'b0, "CONFIG purge, kept page refilled after checking was turned on");
+      expect_second_level(LOAD_STORE_0, kept_data + 32'h40, 1'b0, "CONFIG write 0 to 1 left the kept page in the data micro-TLB");
+      expect_micro_hit(LOAD_STORE_1, kept_data + 32'h50, 1'b0, "CONFIG purge, kept page refilled after checking was turned on");
+
+      // bad words and count cleared
+      write_set_assoc(bad_fetch, 3, 1'b0, 8'h00, 24'h0, attr, 1'b0);
+      write_set_assoc(bad_data, 3, 1'b0, 8'h00, 24'h0, attr, 1'b0);
+      apb_write(APB_PARITY_COUNT, 32'h0);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      expect_logs();
     endtask
 
     // a bad data half in a word with V clear is not reported, because the word cannot match

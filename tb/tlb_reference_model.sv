@@ -150,6 +150,11 @@ package tlb_reference_model;
       dhit_count = '0;
     endfunction
 
+    // only a write that turns checking on purges the micro-TLBs, which do not check parity
+    function logic config_write_purges(logic [31:0] value);
+      return !parity_check && value[0];
+    endfunction
+
     function tlb_model copy();
       tlb_model other;
       other = new();
