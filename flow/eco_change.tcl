@@ -1,0 +1,283 @@
+source $::env(PLATFORM_TCL)
+set_thread_count $::env(NUM_CORES)
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+set eco_points [dict create]
+source $::env(ECO_POINTS)
+set results $::env(RESULTS_DIR)
+set vt $::env(ECO_VT)
+
+# the start layout, to prove afterwards that no start cell moved
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+
+# fill cells give way while the change is placed and routed, and are put back afterwards wherever the new cells leave room
+set fill_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    lappend fill_cells [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+remove_fillers
+utl::info FLW 970 "[llength $fill_cells] fill cells taken out"
+
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 971 "no cell $name"
+  }
+  return $master
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 972 "no net $name in the start layout"
+  }
+  return $net
+}
+
+set added_cells {}
+set touched_nets {}
+proc add_cell {kind name} {
+  global block vt added_cells
+  set inst [odb::dbInst_create $block [find_master ${kind}_ASAP7_75t_$vt] $name]
+  lappend added_cells $inst
+  return $inst
+}
+
+proc add_net {name} {
+  global block touched_nets
+  set net [odb::dbNet_create $block $name]
+  lappend touched_nets $net
+  return $net
+}
+
+proc connect {inst pin net} {
+  global touched_nets
+  [$inst findITerm $pin] connect $net
+  if {[lsearch -exact $touched_nets $net] < 0} {
+    lappend touched_nets $net
+  }
+}
+
+# a point of the start design in the wanted polarity, through a new inverter where the layout has only the other
+proc literal {point polarity} {
+  global eco_points
+  if {[dict exists $eco_points $point $polarity]} {
+    return [find_net [lindex [dict get $eco_points $point $polarity] 0]]
+  }
+  set other [expr {$polarity eq "true" ? "inverted" : "true"}]
+  if {![dict exists $eco_points $point $other]} {
+    utl::error FLW 973 "point $point is not in the start layout"
+  }
+  set name eco_[regsub -all {[^A-Za-z0-9]+} $point _]_$polarity
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set inverter [add_cell INVx1 ${name}_inv]
+  connect $inverter A [find_net [lindex [dict get $eco_points $point $other] 0]]
+  set net [add_net $name]
+  connect $inverter Y $net
+  return $net
+}
+
+# the root of a point's net takes a new gate, whose output keeps the net and its loads
+proc rebuild_root {net kind inputs start_pin name} {
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1} {
+    utl::error FLW 974 "net [$net getName] has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  set old [add_net ${name}_start]
+  $driver disconnect
+  $driver connect $old
+  set gate [add_cell $kind $name]
+  foreach pin {A1 A2 A3} input $inputs {
+    connect $gate $pin $input
+  }
+  connect $gate $start_pin $old
+  connect $gate Y $net
+  return $gate
+}
+
+# the change: purge also for a CONFIG write that turns parity checking on
+set enable_term {{u_apb.config_write true} {u_apb.hold_data[0] true} {u_apb.check_enable inverted}}
+set patch_gates {}
+set index 0
+foreach net_name [dict get $eco_points purge true] {
+  set inputs {}
+  foreach item $enable_term {
+    lappend inputs [literal {*}$item]
+  }
+  lappend patch_gates [rebuild_root [find_net $net_name] AO31x2 $inputs B eco_purge_or_$index]
+  incr index
+}
+set index 0
+foreach net_name [dict get $eco_points purge inverted] {
+  set inputs {}
+  foreach item $enable_term {
+    lassign $item point polarity
+    lappend inputs [literal $point [expr {$polarity eq "true" ? "inverted" : "true"}]]
+  }
+  lappend patch_gates [rebuild_root [find_net $net_name] OA31x2 $inputs B1 eco_purge_and_$index]
+  incr index
+}
+set patch_cells $added_cells
+utl::info FLW 975 "[llength $patch_cells] cells added for the change"
+
+# places: each gate at the mean of its loads, each inverter beside the gate it feeds
+proc mean_of_pins {iterms} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set px [expr {([$box xMin] + [$box xMax]) / 2}]
+      set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+    incr count
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+proc loads_of {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads $other
+      }
+    }
+  }
+  return $loads
+}
+
+set targets [dict create]
+foreach gate $patch_gates {
+  dict set targets $gate [mean_of_pins [loads_of $gate]]
+}
+foreach inst $patch_cells {
+  if {[dict exists $targets $inst]} continue
+  set gates {}
+  foreach load [loads_of $inst] {
+    lappend gates [$load getInst]
+  }
+  dict set targets $inst [dict get $targets [lindex $gates 0]]
+}
+
+# spare cells for later metal-only changes, in clusters spread over the logic
+source $::env(ECO_SPARES)
+
+# only the new cells are legalized, every start cell is locked where it is
+set start_status [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added_cells $inst] >= 0} continue
+  dict set start_status $inst [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $added_cells {
+  lassign [dict get $targets $inst] x y
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+global_connect
+detailed_placement -max_displacement {30 10}
+dict for {inst status} $start_status {
+  $inst setPlacementStatus $status
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} continue
+  lassign [dict get $start_places $name] x y orient
+  lassign [$inst getLocation] now_x now_y
+  if {$x != $now_x || $y != $now_y || $orient ne [$inst getOrient]} {
+    utl::warn FLW 976 "start cell $name moved"
+    incr moved
+  }
+}
+if {$moved} {
+  utl::error FLW 977 "$moved start cells moved"
+}
+
+# a trial on an unrouted start ends here
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
+  write_db $results/5_eco_placed.odb
+  exit
+}
+
+# the nets whose pins changed lose their wires and are routed again, with the new nets
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+utl::info FLW 978 "[llength $added_cells] cells added, [llength $touched_nets] nets routed again"
+
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $results/maze.log -verbose 1]
+detailed_route {*}$route_arguments
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+}
+if {[check_antennas]} {
+  utl::error FLW 979 "antenna violations left after three repairs"
+}
+
+# fill cells go back where the new cells left them room, and the rest of each gap gets new ones
+set taken [dict create]
+foreach added $added_cells {
+  set box [$added getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set restored 0
+foreach fill $fill_cells {
+  lassign $fill name master x y orient
+  set master [find_master $master]
+  set overlap 0
+  if {[dict exists $taken $y]} {
+    set right [expr {$x + [$master getWidth]}]
+    foreach span [dict get $taken $y] {
+      lassign $span left_edge right_edge
+      if {$x < $right_edge && $left_edge < $right} {
+        set overlap 1
+        break
+      }
+    }
+  }
+  if {$overlap} continue
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect
+utl::info FLW 980 "[expr {[llength $fill_cells] - $restored}] fill cells gave way to new cells, $restored kept"
+check_placement
+
+write_db $results/5_route.odb
