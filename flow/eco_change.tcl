@@ -275,9 +275,66 @@ foreach fill $fill_cells {
   $inst setPlacementStatus PLACED
   incr restored
 }
-filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+# the placer's fill command does not see fill cells already placed, so the gaps left are filled here, widest cell first
+set fill_masters {}
+foreach name $::env(FILL_CELLS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL" && [lsearch -exact $fill_masters $master] < 0} {
+    lappend fill_masters $master
+  }
+}
+set fill_masters [lsort -command {apply {{a b} {expr {[$b getWidth] - [$a getWidth]}}}} $fill_masters]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_cells [dict create]
+set tall_cells {}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  if {[$box getDY] > $row_height} {
+    lappend tall_cells [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  } else {
+    dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+set new_fill 0
+foreach row [$block getRows] {
+  set row_box [$row getBBox]
+  set row_bottom [$row_box yMin]
+  set row_top [$row_box yMax]
+  set spans [expr {[dict exists $row_cells $row_bottom] ? [dict get $row_cells $row_bottom] : {}}]
+  foreach cell $tall_cells {
+    lassign $cell left right bottom top
+    if {$top > $row_bottom && $bottom < $row_top} {
+      lappend spans [list $left $right]
+    }
+  }
+  lappend spans [list [$row_box xMax] [$row_box xMax]]
+  set x [$row_box xMin]
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span left right
+    while {$x < $left} {
+      set placed 0
+      foreach master $fill_masters {
+        if {$x + [$master getWidth] <= $left} {
+          set inst [odb::dbInst_create $block $master ECO_FILLER_$new_fill]
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $row_bottom
+          $inst setPlacementStatus PLACED
+          incr new_fill
+          set x [expr {$x + [$master getWidth]}]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        utl::error FLW 983 "a gap of [expr {$left - $x}] at ($x, $row_bottom) fits no fill cell"
+      }
+    }
+    set x [expr {max($x, $right)}]
+  }
+}
 global_connect
-utl::info FLW 980 "[expr {[llength $fill_cells] - $restored}] fill cells gave way to new cells, $restored kept"
+utl::info FLW 980 "[expr {[llength $fill_cells] - $restored}] fill cells gave way to new cells, $restored kept, $new_fill added in the gaps"
 check_placement
 
 write_db $results/5_route.odb
