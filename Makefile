@@ -203,6 +203,19 @@ views: final
 	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib models/thermal_droop_sensor.sv $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-readback
 
+# the record of the change: the worst paths through its gates at SS and FF, each corner in a session of its own with
+# the SPEF of the views, and pictures of the spare clusters and of each gate of the change
+ECO_REPORT_DIR ?= build/eco_report
+
+.PHONY: eco-report
+eco-report:
+	mkdir -p $(ECO_REPORT_DIR)
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_ss VIEWS_CORNER=ss VIEWS_LIB_FILES='$(VIEWS_LIBS_ss)' \
+		ECO_DATABASE=$(abspath $(FINAL_DATABASE)) ECO_SPEF=$(abspath $(VIEWS_DIR))/martos_tlb_ss.spef >$(ECO_REPORT_DIR)/paths_ss.txt
+	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_ff VIEWS_CORNER=ff VIEWS_LIB_FILES='$(VIEWS_LIBS_ff)' \
+		ECO_DATABASE=$(abspath $(FINAL_DATABASE)) ECO_SPEF=$(abspath $(VIEWS_DIR))/martos_tlb_ff.spef >$(ECO_REPORT_DIR)/paths_ff.txt
+	ECO_DATABASE=$(FINAL_DATABASE) ECO_PICTURES=$(ECO_REPORT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/eco_pictures.tcl
+
 # every check runs, and any failure fails the target
 views_failed = { status=1; echo "FAIL $(1) ended with a failure or an error" >>$(VIEWS_DIR)/readback.txt; }
 

@@ -205,6 +205,62 @@ In the chip the block is fed through bumps on M9. They are modelled as 16 um pad
 
 Sign-off computes the drop with the workload run of the testbench and the macro power of the specification. The drop at the sensor pins is read from sign-off's voltage files by ``scripts/sensor_ir``, against 1% of the supply.
 
+Engineering change order
+------------------------
+
+Release 1.1 is made in the layout of release 1.0, not by a new placement and route. ``make start`` unpacks the files of the release 1.0 commit (e56c40f) into ``build/release-1.0/src`` and builds them there with their own flow at 8 threads, the count release 1.0 was routed at, because detailed routing repeats exactly only at a fixed count. The build stops with a message if the clone does not hold that commit (a shallow clone, for example), and ``git fetch --unshallow`` then provides it. The start is built once and kept in the build folder, and every later stage starts from its ``6_final.odb``.
+
+No tool computes a functional patch, so the change is written in points of the start design. ``make eco-probe`` synthesizes the release 1.0 RTL again with the points kept by name (``purge`` at the top level, and ``config_write``, ``check_enable`` and ``hold_data`` in ``apb_slave``), through the same synthesis script. ``scripts/eco_points.py`` then simulates the probe netlist and the start layout's netlist with the same 16,384 random values on every register output, macro output and input (``scan_en`` and ``test_mode`` at 0), and takes as a point every net whose signature equals the point's or its complement, keeping the roots (nets not driven by another match of the same polarity through a buffer). Register points are taken only at the register's output or at an inverter of it. A point that no net matches, or that is 1 (or 0) in fewer than 16 patterns, stops the stage. The match is only a search. The proof is sign-off's equivalence check of the final netlist against the synthesis of the changed RTL.
+
+The RTL change ORs one term into the micro-TLB purge: ``config_write & hold_data[0] & ~check_enable``. Synthesis built ``purge`` twice, once in each polarity, so ``flow/eco_change.tcl`` gives each root a new gate that keeps the root's net and loads and takes the old driver as one input. A root of the true polarity gets an AO31 (the term ORed in) and a root of the inverted polarity an OA31 (the complement ANDed in). Where the layout has a point only in the other polarity, an inverter is added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+   * - ``eco_purge_or_0`` (AO31x2)
+     - purge, from the old root and ``config_write``, ``hold_data[0]``, ``~check_enable``
+   * - ``eco_purge_and_0`` (OA31x2)
+     - the inverted purge, from the old root and ``~config_write``, ``~hold_data[0]``, ``check_enable``
+   * - ``eco_u_apb_config_write_true_inv`` (INVx1)
+     - ``config_write``, which the layout has only inverted
+   * - ``eco_u_apb_check_enable_true_inv`` (INVx1)
+     - ``check_enable``, whose register has only QN
+
+Each gate is placed at the mean of its loads and each inverter beside its gate. The fill cells are taken out, every start cell is locked, and detailed placement legalizes only the new cells, which then lie at most 3 um from their targets. The script stops if any start cell moved. The nets whose pins changed lose their wires, and so do the signal nets of every start cell within 1 um beside or one row above or below a new cell. Global routing is repeated incrementally for these and the new nets, and detailed routing then runs on the whole block, which keeps the other wires unless a new cell's pins meet them. The neighbours' nets are routed again because the router rips up wires that meet a new cell and has access points only for the pins of the nets it was asked to route: without them the first trial on the release 1.0 layout stopped in its third iteration at a scan input 8 um from a spare cluster that had no access point (DRT-1231). Should that still happen, the stage reads the pin from its log, routes that cell's nets again as well and continues, up to four times. The fill cells are put back in their places wherever the new cells left room, and new fill cells (``ECO_FILLER_*``) close the remaining gaps. Finishing is that of the flow, with the same threshold-swap repair of the routed database (``flow/final_eco.tcl``) before the final database and GDS are written.
+
+Spare cells
+-----------
+
+The same change adds spare cells for later metal-only fixes, in 21 clusters. The clusters start on a grid of 9 by 3 over the core, each moved onto the nearest logic cell and dropped if none lies within 12 um, and a further cluster goes to the logic cell farthest from any cluster until every logic cell lies within 24 um of one. On the release 1.0 layout the grid alone reaches every logic cell within 21.6 um. Each cluster holds the cells below, in LVT, named ``spare_NN_KIND_N`` (``spare_07_nand2_2``, for example).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - INVx1
+     - 4
+   * - BUFx2
+     - 2
+   * - NAND2x1, NOR2x1
+     - 3 each
+   * - AOI21x1, OAI21x1
+     - 2 each
+   * - AOI22x1, OAI22x1
+     - 1 each
+   * - AO22x1
+     - 2
+   * - SDFHx1
+     - 2
+   * - TIEHIx1, TIELOx1
+     - 1 each
+
+That is 24 spares a cluster and 504 in all, about 1.1% of the block's cells. The kit has no two-input multiplexer, so an AO22 with a spare inverter on its select makes one. Every input of a spare is tied low by one of the cluster's three tie cells (``spare_NN_tie_N``, 20 inputs each), and every output is left open. The spare flops' clock, data, scan-enable and scan-in pins are tied low as well, so they are off the clock tree and off the scan chains.
+
+A metal-only fix uses a spare of the nearest cluster. Its input pins are taken off the tie net and joined to the signals of the fix, its output is joined to the loads, and the nets touched are routed again. A spare flop gets its clock from the nearest leaf net of the clock tree of its domain, which adds one sink to that leaf, and the skew and hold of the new register must be judged at sign-off. Its SE pin goes to ``scan_en`` and its SI either to the QN of the flop before it in a chain, with its own QN to the next flop's SI, or stays tied low, which leaves the flop out of scan and lowers the test coverage by its faults. A spare tie cell gives a new constant. The unused cells stay tied, and the spare cells that are used keep their names, so the next change record shows them.
+
 Constraints
 -----------
 

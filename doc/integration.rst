@@ -3,6 +3,13 @@ Integration notes
 
 Martos-TLB is delivered as one hard block, ``martos_tlb``, for each of the eight cores of the chip. This note collects what chip integration needs beyond the port list in doc/interface.rst and the floorplan in doc/floorplan.rst. Its figures and views come from the closing pass (runs/closing_pass.rst), whose ``make signoff`` at commit caf1cf7 gave SIGNOFF PASS with 28 checks passed, and the release run (``signoff run --release`` on the same database) gave SIGNOFF PASS with 30 checks passed (not applicable: frozen, antenna, rebuilt, levels). The block is signed off only as far as SIGNOFF PASS and the project's own checks cover, and Not checked below lists what they leave out.
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the APB register map: a CONFIG write that sets the parity check enable (bit 0) from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, as a PID write does. Translations held in a micro-TLB are not checked for parity, so after such a write every translation that the block answers comes from a lookup that checked parity. A lookup in flight at that edge is answered, but its translation is not kept, and the purge restarts a sync's wait for the requests then held. A CONFIG write that keeps or clears the enable purges nothing, as before. Software that turns checking on in traffic sees one second-level lookup for each page it uses next, at the latency of a micro-TLB miss.
+
+The change is made in the layout of release 1.0 by an engineering change order. Placement, pins and their order, the outline and the clock tree are those of release 1.0, so the pin map, the views' interface and the clock arrivals below stand as they were. The block also carries 504 spare cells in 21 clusters for later metal-only fixes (doc/floorplan.rst, Spare cells). Their inputs are tied low and their outputs are open, and they appear in the netlist and the GDS under names that begin with ``spare_``.
+
 Placement in the chip
 ---------------------
 

@@ -228,17 +228,92 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "place"} {
   exit
 }
 
-# the nets whose pins changed lose their wires and are routed again, with the new nets
+# The router rips up nets whose wires meet a new cell, and stops (DRT-1231) at a pin of such a net that has no
+# access point, because access is computed only for the nets it was asked to route. So the signal nets of every
+# cell beside a new cell are routed again as well.
+set micron [$block getDbUnitsPerMicron]
+set near_x [expr {$micron * 1}]
+set near_y [expr {$micron * 3 / 10}]
+set is_added [dict create]
+foreach inst $added_cells {
+  dict set is_added $inst 1
+}
+set is_touched [dict create]
 foreach net $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict set is_touched $net 1
+}
+set cells_by_row [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE" || [dict exists $is_added $inst]} continue
+  dict lappend cells_by_row [[$inst getBBox] yMin] $inst
+}
+proc reroute_nets_of {inst} {
+  global touched_nets is_touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $is_touched $net]} continue
+    lappend touched_nets $net
+    dict set is_touched $net 1
   }
 }
+set start_nets [llength $touched_nets]
+foreach added $added_cells {
+  set box [$added getBBox]
+  dict for {bottom insts} $cells_by_row {
+    if {$bottom < [$box yMin] - $near_y - [$box getDY] || $bottom > [$box yMax] + $near_y} continue
+    foreach inst $insts {
+      set other [$inst getBBox]
+      if {[$other xMax] < [$box xMin] - $near_x || [$other xMin] > [$box xMax] + $near_x} continue
+      if {[$other yMax] < [$box yMin] - $near_y || [$other yMin] > [$box yMax] + $near_y} continue
+      reroute_nets_of $inst
+    }
+  }
+}
+utl::info FLW 984 "[expr {[llength $touched_nets] - $start_nets}] nets of cells beside the new cells routed again"
+
+# the nets whose pins changed lose their wires and are routed again, with the new nets
+proc destroy_wires {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+destroy_wires $touched_nets
 global_route -end_incremental
 utl::info FLW 978 "[llength $added_cells] cells added, [llength $touched_nets] nets routed again"
 
+# a pin left without an access point is read from the log, its cell's nets lose their wires, and routing goes on
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $results/maze.log -verbose 1]
-detailed_route {*}$route_arguments
+set route_log $::env(LOG_DIR)/5_eco.log
+for {set attempt 1} {[catch {detailed_route {*}$route_arguments} message]} {incr attempt} {
+  if {$attempt > 4 || ![string match *DRT-1231* $message]} {
+    utl::error FLW 985 "detailed routing failed: $message"
+  }
+  set stream [open $route_log]
+  set log [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  set retried 0
+  foreach {line pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend touched_nets $net
+        incr retried
+      }
+    }
+  }
+  if {!$retried} {
+    utl::error FLW 986 "detailed routing stopped at a pin without access, and no net of it could be routed again"
+  }
+  utl::warn FLW 987 "detailed routing stopped at a pin without access; $retried nets routed again, attempt [expr {$attempt + 1}]"
+  global_route -start_incremental
+  global_route -end_incremental
+}
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_arguments
