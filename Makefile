@@ -100,22 +100,31 @@ ECO_LIBERTY := $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,L R SL,$(wildcar
 	views/thermal_droop_sensor_ss.lib
 ECO_POINTS := purge u_apb.config_write u_apb.check_enable u_apb.hold_data[0]
 
-# the change is placed and routed again only when its scripts, its points, its start or the finishing scripts change
+# the change is placed and routed again only when its scripts, its points or its start change, and filled and
+# finished again only when those or the fill and finishing scripts change
 eco: start eco-probe synth
 	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/keys
 	python3 scripts/eco_points.py --liberty $(ECO_LIBERTY) --probe $(PROBE_NETLIST) --design $(START_RESULTS)/6_final.v \
 		--points $(foreach point,$(ECO_POINTS),'$(point)') --out $(WORK_HOME)/eco_points.json
-	key=$$(cat flow/eco_change.tcl flow/eco_spares.tcl flow/config.mk flow/final_rc.tcl flow/final_eco.tcl \
-		$(WORK_HOME)/eco_points.tcl $(START_DATABASE) | sha256sum | cut -d' ' -f1); \
+	key=$$(cat flow/eco_change.tcl flow/eco_spares.tcl $(WORK_HOME)/eco_points.tcl $(START_DATABASE) | sha256sum | cut -d' ' -f1); \
 	if [ "$$(cat $(WORK_HOME)/keys/$(ECO_VARIANT) 2>/dev/null)" != "$$key" ]; then \
-		rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*; \
+		rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*; \
 		echo "$$key" >$(WORK_HOME)/keys/$(ECO_VARIANT); \
+	fi
+	key=$$(cat flow/eco_fill.tcl flow/config.mk flow/final_rc.tcl flow/final_eco.tcl | sha256sum | cut -d' ' -f1); \
+	if [ "$$(cat $(WORK_HOME)/keys/$(ECO_VARIANT)_finish 2>/dev/null)" != "$$key" ]; then \
+		rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*; \
+		echo "$$key" >$(WORK_HOME)/keys/$(ECO_VARIANT)_finish; \
 	fi
 	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/5_route.odb:
+$(ECO_RESULTS)/5_2_route.odb:
 	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_eco \
 		ECO_START=$(abspath $(START_DATABASE)) ECO_POINTS=$(WORK_HOME)/eco_points.tcl ECO_SPARES=$(CURDIR)/flow/eco_spares.tcl ECO_VT=L
+
+# the start's fill cells back where the change left them room
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb
+	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_eco_fill
 	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
 
 # finishing as in the flow, with the same repair on the routed database
