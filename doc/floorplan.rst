@@ -228,7 +228,7 @@ The RTL change ORs one term into the micro-TLB purge: ``config_write & hold_data
    * - ``eco_u_apb_check_enable_true_inv`` (INVx1)
      - ``check_enable``, whose register has only QN
 
-Each gate is placed at the mean of its loads and each inverter beside its gate. The fill cells are taken out, every start cell is locked, and detailed placement legalizes only the new cells, which then lie at most 3 um from their targets. The script stops if any start cell moved. The nets whose pins changed lose their wires, and so do the signal nets of every start cell within 1 um beside or one row above or below a new cell. Global routing is repeated incrementally for these and the new nets, and detailed routing then runs on the whole block, which keeps the other wires unless a new cell's pins meet them. The neighbours' nets are routed again because the router rips up wires that meet a new cell and has access points only for the pins of the nets it was asked to route: without them the first trial on the release 1.0 layout stopped in its third iteration at a scan input 8 um from a spare cluster that had no access point (DRT-1231). Should that still happen, the stage reads the pin from its log, routes that cell's nets again as well and continues, up to four times. The fill cells are put back in their places wherever the new cells left room, and new fill cells (``ECO_FILLER_*``) close the remaining gaps. Finishing is that of the flow, with the same threshold-swap repair of the routed database (``flow/final_eco.tcl``) before the final database and GDS are written.
+Each gate is placed at the mean of its loads and each inverter beside its gate. The fill cells are taken out, every start cell is locked, and detailed placement legalizes only the new cells, which on the release 1.0 layout then lie at most 3.7 um from their targets. The script stops if any start cell moved. The nets whose pins changed lose their wires, and so do the signal nets of every start cell within 1 um beside or one row above or below a new cell. Global routing is repeated incrementally for these and the new nets, and detailed routing then runs on the whole block, which keeps the other wires unless a new cell's pins meet them. The neighbours' nets are routed again because the router rips up wires that meet a new cell and has access points only for the pins of the nets it was asked to route: without them the first trial on the release 1.0 layout stopped in its third iteration at a scan input 8 um from a spare cluster that had no access point (DRT-1231). Should that still happen, the stage reads the pin from its log, routes that cell's nets again as well and continues, up to four times. The fill cells are put back in their places wherever the new cells left room, and new fill cells (``ECO_FILLER_*``) close the remaining gaps. Finishing is that of the flow, with the same threshold-swap repair of the routed database (``flow/final_eco.tcl``) before the final database and GDS are written.
 
 Spare cells
 -----------

@@ -10,6 +10,8 @@ Release 1.1 changes one rule of the APB register map: a CONFIG write that sets t
 
 The change is made in the layout of release 1.0 by an engineering change order. Placement, pins and their order, the outline and the clock tree are those of release 1.0, so the pin map, the views' interface and the clock arrivals below stand as they were. The block also carries 504 spare cells in 21 clusters for later metal-only fixes (doc/floorplan.rst, Spare cells). Their inputs are tied low and their outputs are open, and they appear in the netlist and the GDS under names that begin with ``spare_``.
 
+Release 1.1 has not been through sign-off yet. The figures and views in the rest of this note are those of release 1.0.
+
 Placement in the chip
 ---------------------
 

@@ -138,3 +138,14 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - 46,100 without fill, tap and decap
      - 6,832 without macros (sign-off figure)
      - :doc:`closing_pass`
+   * - release 1.1 change
+     - RTL of release 1.1 (parity-enable purge), on the layout of release 1.0 rebuilt from e56c40f
+     - change placed and routed on the start (second run: 0 routing violations, stopped in the fill step); not yet through sign-off
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 violations after detailed routing
+     - 46,100 of the start, 571 added
+     - not read
+     - :doc:`release_1_1`

@@ -1,6 +1,6 @@
 # Martos-TLB
 
-Release 1.0 of Martos-TLB, the two-level TLB of a Book-E core in ASAP7 at 933 MHz, is signed off: `make signoff` from an empty build folder gave SIGNOFF PASS, and `signoff run --release` on its database gave SIGNOFF PASS with 30 checks passed (not applicable: frozen, antenna, rebuilt, levels).
+Release 1.1 of Martos-TLB, the two-level TLB of a Book-E core in ASAP7 at 933 MHz, is in progress: its change is specified, tested and made in the RTL, and `make final` builds it into the layout of release 1.0 as an engineering change order, but it has not been through sign-off yet. Release 1.0, signed off with SIGNOFF PASS, is the current release.
 
 Martos-TLB is the two-level, software-managed translation lookaside buffer of one Book-E embedded PowerPC core. Fetch and two load-store ports are translated in one cycle by micro-TLBs held in flip-flops (8 entries for instructions, 24 for data with two lookup ports). Their misses are looked up in parallel in a 2,048-entry, 8-way set-associative array of 4 KB pages, held in sixteen 128x64 SRAMs in two banks, and in a 32-entry fully associative array of eleven page sizes from 4 KB to 4 GB, whose real pages are in one 32x46 SRAM. Software fills and invalidates entries through the core's instruction port and the assist registers; other cores invalidate through the fabric port; an APB slave on its own clock gives the configuration, the parity and double-hit logs and the readout of a thermal and droop sensor that sits in the middle of the block. The block is built flat in ASAP7 for 933 MHz.
 
@@ -10,13 +10,17 @@ The routed block of release 1.0 (signal routing; supply mesh and fill hidden): t
 
 ## Status
 
-**Release 1.0, signed off.** Release 1.0 is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f. From an empty build folder at 8 threads, `make signoff SIGNOFF_FLAGS=--record` built it to GDS and gave SIGNOFF PASS with 28 checks passed, and every own check passed on the final database (`scripts/xcheck`, `scripts/scan_shift`, `scripts/vt_share`, `make check-floorplan`, `scripts/sensor_ir`). `make views` wrote the hand-off views from the same database and read all of them back (28 checks passed), and `signoff run signoff/martos_tlb.toml -j 8 --release --out build/signoff/release` (the command of `make release`) at commit e56c40f on that database and those views gave SIGNOFF PASS with 30 checks passed (not applicable: frozen, antenna, rebuilt, levels). Commit e56c40f differs from caf1cf7 only in runs/signoff.csv, the `release` target of the Makefile and the inputs of the planted sensor drop fault. signoff/pending holds no row. The record is runs/closing_pass.rst, and doc/signoff_summary.rst gives the timing, drop, power and size figures of that run. doc/integration.rst gives the pin map, budgets, clock arrival, supply model, reset and test rules and the views. The released design is rebuilt by `make signoff` from commit e56c40f.
+**Release 1.1, not signed off yet.** The sign-off, the views and the release run of release 1.1 have not run, so it is not signed off, and the figures below are still those of release 1.0. The record so far is runs/release_1_1.rst.
 
-The RTL was frozen at commit ce8be5a and changed once after that, at bf28b3b, for design review row 16 (doc/design_review.rst): the data micro-TLB no longer loses a new page's refill beside a duplicate.
+What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. `make final` makes it in the routed layout of release 1.0 by an engineering change order (doc/floorplan.rst, Engineering change order): 4 cells for the change and 504 spare cells in 21 clusters for later metal-only fixes, with 63 tie cells, are placed in free sites, no logic cell of release 1.0 moves, and only fill cells give way. Placement, pins, pin order, outline and clock tree are frozen against release 1.0 in the sign-off configuration. A trial on the placed start gave a netlist that sign-off's equivalence check proved equal to the synthesis of the changed RTL, and the frozen check passed on it; the routed change has not been judged yet.
+
+**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
+
+The RTL was frozen at commit ce8be5a and changed twice after that: at bf28b3b, for design review row 16 (doc/design_review.rst), and for release 1.1.
 
 ## Targets and results
 
-The results come from the closing run, `make signoff SIGNOFF_FLAGS=--record` at commit caf1cf7 (runs/closing_pass.rst, runs/signoff.csv). Bench figures are the testbench on the RTL within that run. Timing through the SRAMs rests on the SRAMs' typical-only views, and power and drop on the SRAMs' Liberty power plus the specified macro power, so those figures are estimates.
+The results are release 1.0's, from the closing run, `make signoff SIGNOFF_FLAGS=--record` at commit caf1cf7 (runs/closing_pass.rst, runs/signoff.csv). Bench figures are the testbench on the RTL within that run. Timing through the SRAMs rests on the SRAMs' typical-only views, and power and drop on the SRAMs' Liberty power plus the specified macro power, so those figures are estimates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -43,12 +47,14 @@ The data micro-TLB has 24 entries, the top of the allowed 12 to 24, and the desi
 
 ## What is open
 
-Nothing is open in signoff/pending. These points are known and not closed:
+Nothing is open in signoff/pending, whose rows are release 1.0's. These points are known and not closed:
 
 - Sign-off's equivalence check rests 3 of 23,998 compare points on 20,000 random cycles rather than a proof, and it compares the netlists with `scan_en` and `test_mode` low only.
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
 - The block's hold margin at FF is 4.1 ps. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
 - The closing run's sign-off ran in a worktree without the locked limits beside it, so its lock check was not applicable there. The release run, from the main checkout on the same build folder, compared the lock.
+- Release 1.1 has not been through sign-off, `make views` or `make release`. Its routed change was rebuilt at the end of the session that made it, and the next run is `make signoff SIGNOFF_FLAGS=--record` on that build folder.
+- The testbench does not exercise a lookup in flight at the edge of an enabling CONFIG write, nor the restart of a sync's wait by that purge, because it cannot place the write on a chosen `clk` edge. Both rest on the purge path that PID writes share.
 
 ## Using it
 
@@ -58,7 +64,7 @@ The test command, which CI runs:
 
 It runs, as three parallel jobs: `signoff run signoff/martos_tlb.toml --only lock,design,bench,mutants,coverage`; `make formal` (the SymbiYosys proof that the one surviving control mutant is equivalent); and the flow through placement (`make place`, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) followed by the project's floorplan and scan check, `signoff run --early` on the placed database, and the project's own checks (four-state reset check, ready edges after a reset in functional and test mode, SLVT share, scan shift through every chain).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` (threshold-swap repair on the routed database, then GDS), `make signoff` (every stage from a clean checkout to GDS, then the whole sign-off and the own checks on the final database; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make release` (`signoff run --release` with the release bars, on the database of `make signoff` and the views of `make views`, into a folder of its own), `make views` (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes, GDS and the sensor's views in build/views, each then read back by `make views-readback`), `make ir-study` (static drop of a placed or routed database at the bump pads, with drop maps by layer), `make bump-sources` (the feed points of the sign-off configuration, from the floorplan), and `make model` (the protocol model check, outside CI). Results go to `build/`, which may be a link to a folder kept elsewhere.
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (the flow of the current RTL, which CI runs through placement), `make start` (release 1.0 rebuilt from its commit in `build/release-1.0/src`), `make eco-probe` (release 1.0's RTL synthesized again with the points of the change kept), `make final` (the engineering change on release 1.0's layout, then the flow's finishing, threshold-swap repair and GDS), `make signoff` (every stage from a clean checkout to GDS, then the whole sign-off and the own checks on the final database; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make eco-report` (paths through the change at SS and FF and pictures of it, after `make views`), `make release` (`signoff run --release` with the release bars, on the database of `make signoff` and the views of `make views`, into a folder of its own), `make views` (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes, GDS and the sensor's views in build/views, each then read back by `make views-readback`), `make ir-study` (static drop of a placed or routed database at the bump pads, with drop maps by layer), `make bump-sources` (the feed points of the sign-off configuration, from the floorplan), and `make model` (the protocol model check, outside CI). Results go to `build/`, which may be a link to a folder kept elsewhere.
 
 Tools the project needs:
 
@@ -78,8 +84,8 @@ Tools the project needs:
 | `tb/` | reference model and self-checking testbench |
 | `model/` | Murphi models of the invalidation, sync and refill protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | ORFS configuration and the floorplan, pin, grid, scan and clock scripts |
-| `scripts/` | the project's own checks |
+| `flow/` | ORFS configuration, the floorplan, pin, grid, scan and clock scripts, and the engineering change (`eco_*`) |
+| `scripts/` | the project's own checks, and `eco_points.py`, which finds the points of a change in a layout |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification (`plan.rst`), interface, floorplan, design review |
 | `runs/` | run table, run records, layout pictures |
