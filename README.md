@@ -14,7 +14,7 @@ The routed block of release 1.0 (signal routing; supply mesh and fill hidden): t
 
 What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. `make final` makes it in the routed layout of release 1.0 by an engineering change order (doc/floorplan.rst, Engineering change order): 4 cells for the change and 504 spare cells in 21 clusters for later metal-only fixes, with 63 tie cells, are placed in free sites, no logic cell of release 1.0 moves, and only fill cells give way. Placement, pins, pin order, outline and clock tree are frozen against release 1.0 in the sign-off configuration. A trial on the placed start gave a netlist that sign-off's equivalence check proved equal to the synthesis of the changed RTL, and the frozen check passed on it; the routed change has not been judged yet.
 
-**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
+**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first (2 h 33 min at 8 threads, runs/release_1_1.rst) and then the change, whose detailed routing took 1 h 11 min. CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
 
 The RTL was frozen at commit ce8be5a and changed twice after that: at bf28b3b, for design review row 16 (doc/design_review.rst), and for release 1.1.
 
