@@ -90,14 +90,27 @@ Each polarity of ``purge`` has one root, each followed by buffer trees (four buf
      - stopped in the fill step at an 8 nm gap beside a macro, which fitted no fill cell, before the database was written
    * - third
      - as the second
-     - running when the session ended its work
-     - the fill is now a step of its own, which fills only the sites of start fill cells that gave way
+     - the same violations as the second run, ending at 0; no antenna violation
+     - completed to GDS: 729 start fill cells gave way to new cells, 61,017 stayed where they were, 412 new fill cells closed the rest of their sites; the flow's final repair found no setup endpoint under its +5 ps target and one hold endpoint under +3 ps that no swap could help, and swapped no cell
 
 Before the third run, the fill step was tried on the start alone, with its 61,746 fill cells taken out and put back: it added none and the placement check passed. A fill of every gap, as in the second run, would have put 12,368 fill cells into blockages and halos that the flow leaves empty.
 
 A trial at placement, on the start's ``3_place.odb`` with the same points, gave the same four gates. Sign-off's equivalence check proved its netlist equal to the synthesis of the changed RTL (6 of 6 items), its structure check passed, and the frozen check passed with the spare flops excepted from the clock tree. The trial's frozen figures were 529 cells added and none removed, resized or moved (the 42 spare flops are excepted). At that stage, with placement parasitics and the clock tree of the start's ``4_cts.odb``, the worst setup path through the new gates at SS kept 62.5 ps (from ``u_apb.hold_index[1]`` on ``pclk``, under the 1071.8 ps crossing bound, through ``_57813_`` and the OA31 to ``u_dmicro.entry_valid[1]``), and the worst path through the true root fell from 102.1 to 73.2 ps.
 
+On the final database of the third run, ``signoff run --only frozen,equiv,structure`` (its own ``--out``) passed all three checks:
+
+::
+
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 54 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  frozen       6 of 6 items passed, 67 s
+           note: clock_tree: frozen.except allows 42 changes
+   figures: cells_added=529 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=3467
+
+The 42 excepted changes are the spare flops, added off the clock tree. Fill cells are not counted by the placement item, which found no change.
+
 Not done yet
 ------------
 
-Sign-off of the routed change, ``make views``, ``make eco-report`` (paths through the change at SS and FF from the views' SPEF, and the pictures) and ``make release`` have not run, so release 1.1 is not signed off. The frozen and equivalence checks have been judged only on the placement trial.
+The whole sign-off of the change (``make signoff SIGNOFF_FLAGS=--record``), ``make views``, ``make eco-report`` (paths through the change at SS and FF from the views' SPEF, and the pictures) and ``make release`` have not run, so release 1.1 is not signed off. Its timing, drop, slew and power after routing have not been read.

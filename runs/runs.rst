@@ -140,7 +140,7 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - :doc:`closing_pass`
    * - release 1.1 change
      - RTL of release 1.1 (parity-enable purge), on the layout of release 1.0 rebuilt from e56c40f
-     - change placed and routed on the start (second run: 0 routing violations, stopped in the fill step); not yet through sign-off
+     - GDS of the change on the start (third run); frozen, equiv and structure passed, the rest of sign-off not run
      - not read
      - not read
      - not read

@@ -12,7 +12,7 @@ The routed block of release 1.0 (signal routing; supply mesh and fill hidden): t
 
 **Release 1.1, not signed off yet.** The sign-off, the views and the release run of release 1.1 have not run, so it is not signed off, and the figures below are still those of release 1.0. The record so far is runs/release_1_1.rst.
 
-What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. `make final` makes it in the routed layout of release 1.0 by an engineering change order (doc/floorplan.rst, Engineering change order): 4 cells for the change and 504 spare cells in 21 clusters for later metal-only fixes, with 63 tie cells, are placed in free sites, no logic cell of release 1.0 moves, and only fill cells give way. Placement, pins, pin order, outline and clock tree are frozen against release 1.0 in the sign-off configuration. A trial on the placed start gave a netlist that sign-off's equivalence check proved equal to the synthesis of the changed RTL, and the frozen check passed on it; the routed change has not been judged yet.
+What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. `make final` makes it in the routed layout of release 1.0 by an engineering change order (doc/floorplan.rst, Engineering change order): 4 cells for the change and 504 spare cells in 21 clusters for later metal-only fixes, with 63 tie cells, are placed in free sites, no logic cell of release 1.0 moves, and only fill cells give way. Placement, pins, pin order, outline and clock tree are frozen against release 1.0 in the sign-off configuration. On the routed change, sign-off's equivalence check proved the netlist equal to the synthesis of the changed RTL, and the frozen check passed (529 cells added, none removed, resized or moved, 3,467 nets routed again; the 42 spare flops are excepted from the clock tree). The rest of sign-off has not run on it.
 
 **Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first (2 h 33 min at 8 threads, runs/release_1_1.rst) and then the change, whose detailed routing took 1 h 11 min. CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
 
@@ -53,7 +53,7 @@ Nothing is open in signoff/pending, whose rows are release 1.0's. These points a
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
 - The block's hold margin at FF is 4.1 ps. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
 - The closing run's sign-off ran in a worktree without the locked limits beside it, so its lock check was not applicable there. The release run, from the main checkout on the same build folder, compared the lock.
-- Release 1.1 has not been through sign-off, `make views` or `make release`. Its routed change was rebuilt at the end of the session that made it, and the next run is `make signoff SIGNOFF_FLAGS=--record` on that build folder.
+- Release 1.1 has not been through the whole sign-off, `make views` or `make release`; only its frozen, equivalence and structure checks have run on the routed change. The next run is `make signoff SIGNOFF_FLAGS=--record` on the build folder that holds the start and the change.
 - The testbench does not exercise a lookup in flight at the edge of an enabling CONFIG write, nor the restart of a sync's wait by that purge, because it cannot place the write on a chosen `clk` edge. Both rest on the purge path that PID writes share.
 
 ## Using it
