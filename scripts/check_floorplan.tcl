@@ -493,12 +493,60 @@ for {set chain 0} {$chain < 8} {incr chain} {
   puts [format "     chain %d on %s: %d flops" $chain [dict get $chain_clocks $chain] $length]
   incr stitched
 }
-set left_out [llength [lmap {name on} $scan_flops {expr {$on ? [continue] : $name}}]]
+# spare flops of an engineering change (doc/floorplan.rst, Spare cells) stay off the chains: each input on a tie-low
+# net and QN open
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc open_output {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)}]
+}
+
+set spares 0
+set left_out 0
+foreach {name on} $scan_flops {
+  if {$on} continue
+  if {![regexp {^spare_\d+_} $name]} {
+    incr left_out
+    continue
+  }
+  set inst [$block findInst $name]
+  set tied 1
+  foreach pin {D SI SE CLK} {
+    if {![tied_low [$inst findITerm $pin]]} {
+      fail "spare flop $name has $pin on no tie-low net"
+      set tied 0
+    }
+  }
+  if {![open_output [$inst findITerm QN]]} {
+    fail "spare flop $name drives [[[$inst findITerm QN] getNet] getName], which a spare must leave open"
+    set tied 0
+  }
+  if {$tied} {
+    incr spares
+  } else {
+    incr left_out
+  }
+}
+if {$spares} {
+  puts "     $spares spare scan flops, each input tied low and QN open, on no chain"
+}
 if {$left_out} {
   fail "$left_out scan flops are on no chain"
 }
 if {$stitched == 8 && !$left_out} {
-  pass "eight chains, seven on clk and one on pclk, hold every scan flop"
+  pass "eight chains, seven on clk and one on pclk, hold every scan flop but the spares"
 }
 
 puts "floorplan check: $failures failures"

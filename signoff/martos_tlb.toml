@@ -216,6 +216,20 @@ says = "scan_shift: FAIL chain 3"
 needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
 
 [[fault]]
+name = "spare_flop_used_scan"
+build = "openroad -exit -no_init tests/cases/use_spare_flop.tcl"
+command = "scripts/scan_shift build/flow/results/asap7/martos_tlb/eco/6_final.odb"
+says = "scan_shift: FAIL spare flop spare_00_sdfh_1 has D on _00891_"
+needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
+
+[[fault]]
+name = "spare_flop_used_floorplan"
+build = "openroad -exit -no_init tests/cases/use_spare_flop.tcl"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/eco/6_final.odb"
+says = "FAIL spare flop spare_00_sdfh_1 has D on no tie-low net"
+needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
+
+[[fault]]
 name = "all_slvt"
 build = "openroad -exit -no_init tests/cases/swap_to_slvt.tcl"
 command = "scripts/vt_share build/flow/results/asap7/martos_tlb/eco/6_final.odb"
