@@ -253,7 +253,7 @@ needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
 [[fault]]
 name = "sensor_drop_over"
 build = "python3 tests/cases/raise_sensor_drop.py tests/cases/sensor_nodes/VDD.voltage.csv"
-command = "scripts/sensor_ir --ir tests/cases/sensor_nodes"
+command = "scripts/sensor_ir --design build/flow/results/asap7/martos_tlb/eco/6_final.odb --ir tests/cases/sensor_nodes"
 says = "sensor_ir: FAIL worst drop at the sensor"
 needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
 release = true
