@@ -259,6 +259,10 @@ The same change adds spare cells for later metal-only fixes, in 21 clusters. The
 
 That is 24 spares a cluster and 504 in all, about 1.1% of the block's cells. The kit has no two-input multiplexer, so an AO22 with a spare inverter on its select makes one. Every input of a spare is tied low by one of the cluster's three tie cells (``spare_NN_tie_N``, 20 inputs each), and every output is left open. The spare flops' clock, data, scan-enable and scan-in pins are tied low as well, so they are off the clock tree and off the scan chains.
 
+.. image:: ../runs/release_1_1_spares.png
+
+The map shows the 21 clusters of spare cells of release 1.1 highlighted over the placement (``flow/eco_pictures.tcl``, from the final database of the run in runs/release_1_1.rst).
+
 A metal-only fix uses a spare of the nearest cluster. Its input pins are taken off the tie net and joined to the signals of the fix, its output is joined to the loads, and the nets touched are routed again. A spare flop gets its clock from the nearest leaf net of the clock tree of its domain, which adds one sink to that leaf, and the skew and hold of the new register must be judged at sign-off. Its SE pin goes to ``scan_en`` and its SI to the QN of the flop before it in a chain, with its own QN to the next flop's SI as well as to its loads. The project's scan checks (``scripts/scan_shift`` and ``make check-floorplan``) accept off the chains only a flop named as a spare whose D, SI, SE and CLK pins are all on tie-low nets and whose QN is open, so a spare flop in use that is left out of a chain fails them. A spare tie cell gives a new constant. The unused cells stay tied, and the spare cells that are used keep their names, so the next change record shows them.
 
 Constraints

@@ -1,7 +1,7 @@
 Timing and IR summary
 =====================
 
-Every figure below comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit caf1cf7 (RTL of commit bf28b3b), the sign-off of the closing pass (runs/closing_pass.rst), built from an empty build folder. Its verdict was SIGNOFF PASS with 28 checks passed (not applicable: lock, frozen, antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``signoff run --release`` on the same database) gave SIGNOFF PASS with 30 checks passed (not applicable: frozen, antenna, rebuilt, levels). The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
+Every figure below is release 1.1's and comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit 9fb306e, the sign-off of the engineering change on the layout of release 1.0 (runs/release_1_1.rst). Its verdict was SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``make release``, ``signoff run --release`` on the same database) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. runs/release_1_1.rst compares each figure with release 1.0's, whose closing run is runs/closing_pass.rst. The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
 
 Setup and hold
 --------------
@@ -15,37 +15,37 @@ Setup and hold
      - Hold
      - Worst hold path
    * - func, SS
-     - +9.5
-     - ``u_assist.readback`` to ``u_assist.mas1_tsize[2]``
-     - +14.6
+     - +8.7
+     - ``u_arbiter.sa_address[9]`` to the address of the 32x46 SRAM (``addr_in[2]``)
+     - +14.2
      - ``u_if_port.g_slot[2].data[32]`` to ``u_if_port.g_slot[5].data[38]`` (SI)
    * - func, TT
-     - +161.0
+     - +161.1
      - ``u_core_reset_sync.second_stage`` to ``fab_ready``
-     - +9.9
+     - +9.7
      - as at SS
    * - func, FF
-     - +241.7
+     - +241.6
      - as at TT
-     - +4.1
+     - +3.6
      - ``scan_in[0]`` to ``u_imicro.g_entry[2].rpn[19]`` (SI)
    * - shift, SS
-     - +529.3
-     - ``u_apb.hold_index[0]`` to ``u_apb.parity_log_row[0]``
-     - +14.6
+     - +39.3
+     - ``u_apb.hold_index[1]`` to ``u_dmicro.entry_valid[1]``, through the change, under the 1071.8 ps bound of the APB crossing
+     - +14.2
      - as in func
    * - shift, TT
-     - +698.1
+     - +350.7
      - as at SS
-     - +9.9
+     - +9.7
      - as in func
    * - shift, FF
-     - +795.2
+     - +511.5
      - as at SS
-     - +4.1
+     - +3.6
      - as in func
 
-Into registers, the worst setup at TT and FF is from ``fab_valid`` to the fabric port's clock-gate enable (+188.0 and +272.8 ps). Output setup from the block's registers to its ports has 17.2 ps or more at SS (``ls1_req_ready``, launched by the core reset synchronizer), and recovery of the reset synchronizers 509.0 ps. The final step of the flow swapped the threshold flavour of 38 cells on the routed database to reach these figures: 37 on the paths of the five setup endpoints under its target and the driver of one net over the slew limit, 18 of them to LVT and 20 to SLVT. No hold endpoint was under its target.
+Into registers, the worst setup at TT and FF is from ``fab_valid`` to the fabric port's clock-gate enable (+188.3 and +273.2 ps). Output setup from the block's registers to its ports has 17.0 ps or more at SS (``ls1_req_ready``, launched by the core reset synchronizer), and recovery of the reset synchronizers 508.8 ps. The worst paths through the gates of the change keep +39.3 ps (``pclk`` to ``clk``) and +32.9 ps (``clk`` to ``clk``) at SS, and +96.5 ps of hold at FF (runs/release_1_1.rst, Paths through the change). Release 1.0's final step swapped the threshold flavour of 38 cells on the routed database (18 to LVT, 20 to SLVT), and those cells are kept. The same step after the change found no setup endpoint under its target and one hold endpoint under its 3 ps target that no swap could help, and swapped no cell.
 
 Ports
 -----
@@ -62,24 +62,24 @@ Each budget is counted from the mean clock arrival at the port registers. The sl
      - Hold FF
    * - ``if_*``, ``ls0_*``, ``ls1_*``
      - 375 ps
-     - +17.2
-     - +38.0
-     - +13.3
+     - +17.0
+     - +37.2
+     - +13.6
    * - ``cmd_*``, ``exc_*``
      - 480 ps
-     - +135.2
-     - +44.8
-     - +13.8
+     - +135.7
+     - +44.4
+     - +14.3
    * - ``fab_*``
      - 535 ps
-     - +17.9
-     - +24.4
+     - +18.5
+     - +23.5
      - +11.2
    * - ``apb_*``, ``sensor_alarm``
      - 5 ns
-     - +4334.1
-     - +41.4
-     - +10.1
+     - +4335.0
+     - +41.3
+     - +10.2
 
 The worst setup at the translation, instruction and fabric ports is on a ready output (``ls1_req_ready``, ``cmd_ready`` and ``fab_ready``), launched by the core reset synchronizer.
 
@@ -94,19 +94,19 @@ Clock tree
      - TT
      - FF
    * - mean arrival of ``clk`` at its port registers
-     - 357.6 ps
-     - 268.1 ps
-     - 218.2 ps
+     - 358.0 ps
+     - 268.4 ps
+     - 218.5 ps
    * - worst port register from that mean (limit 53.6 ps)
-     - 18.4 ps
-     - 19.5 ps
-     - 20.5 ps
+     - 18.8 ps
+     - 19.9 ps
+     - 20.9 ps
    * - mean arrival of ``pclk`` at its port registers
-     - 175.3 ps
-     - 135.5 ps
-     - 113.4 ps
+     - 175.8 ps
+     - 135.9 ps
+     - 113.8 ps
 
-The widest spread of ``clk`` arrivals over all registers is 59.2 ps, and the worst clock pin slew at TT is 49.1 ps (limit 60 ps) on 7,196 clock pins. The worst port register is ``u_ls1_port.rsp_rpn[23]`` at every corner. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them; the set-associative and variable-size read paths close with that delay in the setup figures above.
+The clock tree is release 1.0's, unchanged. The widest spread of ``clk`` arrivals over all registers is 59.0 ps, and the worst clock pin slew at TT is 49.3 ps (limit 60 ps) on 7,196 clock pins. The 42 spare flops have their clock pins tied low and are not on the tree. The worst port register is ``u_ls1_port.rsp_rpn[23]`` at every corner. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them; the set-associative and variable-size read paths close with that delay in the setup figures above.
 
 Sensor interface
 ----------------
@@ -123,11 +123,11 @@ The sensor's ``start`` and ``trim`` inputs carry their 150 ps setup and 30 ps ho
      - +9,653
      - +9,734
    * - hold into ``start`` and ``trim``
-     - +61.3
-     - +12.7
+     - +61.2
+     - +12.6
    * - codes into the APB registers, setup
-     - +9,414
-     - +9,476
+     - +9,413
+     - +9,475
 
 Static drop
 -----------
@@ -150,7 +150,7 @@ The drop is taken at the workload's power (74.1 mW at TT, 68.8 mW of it in the m
      - bank 1, way 0, lower SRAM row
      - 2%
    * - sensor pins
-     - 0.823% on VSS (5.76 mV), 0.659% on VDD
+     - 0.823% on VSS (5.76 mV), 0.659% on VDD (4.61 mV)
      - ``u_sensor``
      - 1%
 
@@ -171,14 +171,16 @@ Power, size and utilization
    * - power at the workload, TT
      - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 2.9)
    * - cells without fill, tap and decap
-     - 46,100 (39,167 synthesized, 7,196 registers)
+     - 46,671 (release 1.0's 46,100, the 4 gates of the change, 504 spare cells and 63 tie cells), with 7,196 clocked registers
+   * - cells synthesized from the RTL of release 1.1
+     - 38,933
    * - SLVT share
-     - 11.5% (5,285 cells), limit 35%
+     - 11.3% (5,285 cells), limit 35%
    * - standard cell area
-     - 6,832.1 um2
+     - 6,891.7 um2
    * - utilization of the core
-     - 55.5%
+     - 55.8%
    * - die
      - 308.605 by 80.391 um, 24,809 um2 (goal at most 24,810)
    * - signal wire
-     - 462,140 um, 557,861 vias, no wire above M7
+     - 462,740 um, 559,225 vias, no wire above M7

@@ -1,7 +1,7 @@
 Release 1.1: engineering change on the release 1.0 layout
 =========================================================
 
-Release 1.1 adds one rule to the specification: a CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs (design review row 18). It is made as an engineering change order on the routed layout of release 1.0, with spare cells for later metal-only fixes. Every run below used one build folder, empty at the start of the run, at 8 threads.
+Release 1.1 adds one rule to the specification: a CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs (design review row 18). It is made as an engineering change order on the routed layout of release 1.0, with spare cells for later metal-only fixes. The start and the change were built at 8 threads in one build folder, which was empty when the start was built, and the sign-off, the views and the release run below used the same folder.
 
 The change and its test
 -----------------------
@@ -110,7 +110,157 @@ On the final database of the third run, ``signoff run --only frozen,equiv,struct
 
 The 42 excepted changes are the spare flops, added off the clock tree. Fill cells are not counted by the placement item, which found no change.
 
-Not done yet
-------------
+Sign-off
+--------
 
-The whole sign-off of the change (``make signoff SIGNOFF_FLAGS=--record``), ``make views``, ``make eco-report`` (paths through the change at SS and FF from the views' SPEF, and the pictures) and ``make release`` have not run, so release 1.1 is not signed off. Its timing, drop, slew and power after routing have not been read.
+``make signoff SIGNOFF_FLAGS=--record`` at commit 9fb306e found the start and the change complete and ran the whole sign-off and the own checks on the change's final database (16 min with 6 jobs). Its first attempt, on commit 45f93bf, failed one check:
+
+::
+
+   ERROR faults       4 of 7 items passed, 43 s
+           error way_turned: the command fails without the fault: make[1]: *** [Makefile:51: check-floorplan] Error 1
+           error scan_enable_cut: the command fails without the fault: scan_shift: FAIL 42 of 7232 scan flops are on no chain
+   scan_shift: FAIL 42 of 7232 scan flops are on no chain
+
+The project's two scan checks (``scripts/scan_shift`` and ``make check-floorplan``) counted the 42 spare flops as flops left off the chains, so they failed on the clean database and the faults built on it could not be judged. Both checks now accept off the chains only a flop named as a spare whose D, SI, SE and CLK pins are on tie-low nets and whose QN is open, and fail every other flop that is on no chain. A new case (``tests/cases/use_spare_flop.tcl``) moves the D pin of ``spare_00_sdfh_1`` onto a net of the design, and each check fails on it (two faults in the sign-off configuration). The layout did not change. The second attempt gave:
+
+::
+
+   PASS  frozen       6 of 6 items passed, 110 s
+           note: clock_tree: frozen.except allows 42 changes
+   PASS  equiv        6 of 6 items passed, 137 s
+           note: compared only with scan_en = 0, test_mode = 0
+   PASS  slack        39 of 39 items passed
+   PASS  faults       9 of 9 items passed
+   SIGNOFF PASS martos_tlb: 30 passed; not applicable: antenna, rebuilt, levels, record
+   scan_shift: PASS 8 chains, 7190 flops, each shifted a 72-bit pattern out after its length
+   vt_share: PASS SLVT 5285 of 46671 cells is 11.3%, limit 35%
+   pass eight chains, seven on clk and one on pclk, hold every scan flop but the spares
+   sensor_ir: PASS worst drop at the sensor is 5.758 mV (0.823%) on VSS, limit 1%
+
+The frozen figures are 529 cells added, 0 removed, 0 resized, 0 moved and 3,467 nets routed again. The 571 new cells are the 4 gates of the change, 504 spares and 63 tie cells, and the 42 spare flops are counted under the clock-tree exception instead of as added cells. ``xcheck`` also passed on the final netlist (902 cycles of ``clk`` with no unknown control output).
+
+Against release 1.0
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (closing pass)
+     - Release 1.1
+   * - setup at SS
+     - +9.5 ps, ``u_assist.readback`` to ``u_assist.mas1_tsize[2]``
+     - +8.7 ps, ``u_arbiter.sa_address[9]`` to the address of the 32x46 SRAM
+   * - setup in shift mode at SS
+     - +529.3 ps
+     - +39.3 ps, through the change (below)
+   * - hold at SS and FF
+     - +14.6 ps and +4.1 ps
+     - +14.2 ps and +3.6 ps, on the same paths
+   * - worst signal slew at SS and FF
+     - 316.8 ps and 235.8 ps
+     - 318.1 ps and 227.5 ps (limit 320 ps)
+   * - clock slew at TT, spread of ``clk`` arrivals
+     - 49.1 ps, 59.2 ps
+     - 49.3 ps, 59.0 ps
+   * - drop VDD, VSS, at the sensor
+     - 0.870%, 0.850%, 0.823%
+     - the same
+   * - power at the workload, TT
+     - 74.1 mW
+     - 74.1 mW
+   * - cells without fill, tap and decap
+     - 46,100
+     - 46,671
+   * - signal wire
+     - 462,140 um
+     - 462,740 um
+   * - endpoints under a timing exception
+     - 492
+     - 972
+
+The worst setup path at SS is not through the change. Several of its nets, among them the 23-load net after ``place10056``, were routed again because their cells lie beside new cells, and the path lost 0.8 ps against release 1.0's worst. The worst hold paths are release 1.0's (``scan_in[0]`` into chain 0 at FF, a slot of the instruction port at SS), with no cell of the change on them, and lost 0.5 and 0.4 ps. The cause of that was not traced. The number of endpoints under a timing exception rose because the ``pclk`` registers of the APB slave now reach the purge, and with it every valid bit and fence counter of the micro-TLBs, under the bound of the APB crossing. Sign-off's crossing check passed these paths as qualified by ``u_apb.hold_index``.
+
+Paths through the change
+------------------------
+
+``make eco-report`` timed the worst paths through the two gates of the change at SS and at FF, each corner in a session of its own, with the SPEF that ``make views`` extracted from the final database and the functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Path
+   * - setup, ``pclk`` to ``clk`` under the 1071.8 ps crossing bound
+     - +39.3 ps
+     - +511.5 ps
+     - ``u_apb.hold_index[1]`` through the CONFIG decode (``_57813_``) and ``eco_purge_and_0`` (OA31) to ``u_dmicro.entry_valid[1]``
+   * - setup, ``clk`` to ``clk``
+     - +32.9 ps
+     - +478.3 ps
+     - ``u_assist.local_ea[1]`` through ``_57491_`` and ``eco_purge_or_0`` (AO31) to the clock gate of ``u_dmicro`` entry 6 at SS, and to ``u_dmicro.entry_valid[1]`` at FF
+   * - hold
+     - +217.5 ps
+     - +96.5 ps
+     - ``u_arbiter.a_purge`` through ``eco_purge_and_0`` to ``u_ls0_port.fence_count[0]``
+
+::
+
+        7   17.1  117.0  127.9  592.2 ^ eco_purge_and_0/Y (OA31x2_ASAP7_75t_L)
+        2   18.0   48.8   53.8  646.0 ^ place7924/Y (BUFx6f_ASAP7_75t_L)
+        9   19.4  158.7  131.1  777.0 ^ _57526_/Y (AND2x2_ASAP7_75t_R)
+   ...
+                               1048.5   data required time
+                              -1009.2   data arrival time
+                                 39.3   slack (MET)
+
+In the trial at placement, the worst paths through the new gates kept 62.5 ps (``pclk`` to ``clk``) and 65.4 ps (``clk`` to ``clk``), so routing and extraction cost them 23 and 32 ps. The same ``pclk`` path is the worst setup path of shift mode at SS in sign-off (+39.3 ps), since the crossing bound is the same in both modes.
+
+Pictures
+--------
+
+The whole routed block, with the two gates of the change highlighted above the sensor:
+
+.. image:: release_1_1_block.png
+
+The spare cells (highlighted over the placement, wires hidden), 21 clusters, every logic cell within 21.6 um of one:
+
+.. image:: release_1_1_spares.png
+
+Close-ups of the gates of the change, 6 um around each, with cell outlines and only the nets of the change's cells drawn: the AO31 on the true root of the purge (``eco_purge_or_0``) and the OA31 on its inverted root (``eco_purge_and_0``):
+
+.. image:: release_1_1_purge_or.png
+
+.. image:: release_1_1_purge_and.png
+
+``flow/eco_pictures.tcl`` (run by ``make eco-report``) draws all four from the final database.
+
+Views and release
+-----------------
+
+``make views`` on the final database wrote every view and its read-back passed every check, with the 40 compared arcs of each corner in agreement (largest difference: a loaded clock-to-output arc of ``fab_sync_ack``, 1.9 ps at SS, 2.3 ps at TT and 2.7 ps at FF). The netlist holds 46,689 instances (18 of them macros) and 487 ports. ``make release`` (``signoff run --release`` into its own folder, with the release bars and the faults that are planted only at a release) failed first, at commit f712898, in one fault:
+
+::
+
+   ERROR faults       10 of 11 items passed, 406 s
+           error sensor_drop_over: the command fails without the fault: sensor_ir: FAIL .../base/6_final.odb does not exist
+   SIGNOFF FAIL martos_tlb (not signed off): 30 passed; failed: faults; not applicable: antenna, rebuilt, levels
+
+The fault's command ran ``scripts/sensor_ir`` with its default database, the current flow's ``base/6_final.odb``, which a build of release 1.1 does not hold. The fault now names the change's final database, as the other faults do, and on it the clean sensor nodes pass (0.823%) and the raised node fails (2.087% on VDD). ``tests/cases/sensor_nodes.py`` rewrote the sensor nodes from release 1.1's sign-off and found the same rows. The second attempt, at commit 2e59cf3 on the same database and views, gave:
+
+::
+
+   PASS  faults       11 of 11 items passed, 397 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS martos_tlb: 31 passed; not applicable: antenna, rebuilt, levels
+
+Not checked
+-----------
+
+- The start and the change were not rebuilt from an empty build folder at commit 9fb306e in this record. Their builds are the runs above, from committed files that this commit does not change, and make found them complete.
+- The bench does not exercise a lookup in flight at the enabling edge, nor the restart of a sync's wait by this purge. Both rest on the purge path that PID writes share.
+- Equivalence is judged with ``scan_en`` and ``test_mode`` low, and without the scan outputs.
+- The sign-off's bench, mutant and coverage checks ran on the changed RTL. The mutant draw held no mutant in the new term, which three hand-made faults cover instead (above).

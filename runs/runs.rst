@@ -140,12 +140,12 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - :doc:`closing_pass`
    * - release 1.1 change
      - RTL of release 1.1 (parity-enable purge), on the layout of release 1.0 rebuilt from e56c40f
-     - GDS of the change on the start (third run); frozen, equiv and structure passed, the rest of sign-off not run
-     - not read
-     - not read
-     - not read
+     - GDS of the change on the start; ``make signoff`` at 9fb306e SIGNOFF PASS (30 checks), views read back, release run at 2e59cf3 SIGNOFF PASS (31 checks)
+     - +8.7 (sign-off)
      - 0
-     - 0 violations after detailed routing
-     - 46,100 of the start, 571 added
-     - not read
+     - +3.6 at FF, +14.2 at SS (sign-off)
+     - 0
+     - 0; sign-off routing, DRC and LVS passed
+     - 46,671 without fill, tap and decap (46,100 of the start, 571 added)
+     - 6,892 without macros (sign-off figure)
      - :doc:`release_1_1`

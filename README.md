@@ -1,59 +1,61 @@
 # Martos-TLB
 
-Release 1.1 of Martos-TLB, the two-level TLB of a Book-E core in ASAP7 at 933 MHz, is in progress: its change is specified, tested and made in the RTL, and `make final` builds it into the layout of release 1.0 as an engineering change order, but it has not been through sign-off yet. Release 1.0, signed off with SIGNOFF PASS, is the current release.
+Release 1.1 of Martos-TLB, the two-level TLB of a Book-E core in ASAP7 at 933 MHz, is signed off with SIGNOFF PASS. It is release 1.0 with one change to the parity rules, made in the routed layout of release 1.0 by an engineering change order, with spare cells for later metal-only fixes.
 
 Martos-TLB is the two-level, software-managed translation lookaside buffer of one Book-E embedded PowerPC core. Fetch and two load-store ports are translated in one cycle by micro-TLBs held in flip-flops (8 entries for instructions, 24 for data with two lookup ports). Their misses are looked up in parallel in a 2,048-entry, 8-way set-associative array of 4 KB pages, held in sixteen 128x64 SRAMs in two banks, and in a 32-entry fully associative array of eleven page sizes from 4 KB to 4 GB, whose real pages are in one 32x46 SRAM. Software fills and invalidates entries through the core's instruction port and the assist registers; other cores invalidate through the fabric port; an APB slave on its own clock gives the configuration, the parity and double-hit logs and the readout of a thermal and droop sensor that sits in the middle of the block. The block is built flat in ASAP7 for 933 MHz.
 
-![routed layout](runs/final.png)
+![routed layout](runs/release_1_1_block.png)
 
-The routed block of release 1.0 (signal routing; supply mesh and fill hidden): two banks of eight SRAMs, each folded into two rows, flank the sensor at the middle of the south edge, with the 32x46 SRAM above it and the logic along the north edge under the translation ports.
+The routed block of release 1.1 (signal routing; supply mesh and fill hidden): two banks of eight SRAMs, each folded into two rows, flank the sensor at the middle of the south edge, with the 32x46 SRAM above it and the logic along the north edge under the translation ports. The two gates of the change are highlighted in yellow in the logic above the sensor (runs/release_1_1.rst has close-ups and the map of the spare clusters).
 
 ## Status
 
-**Release 1.1, not signed off yet.** The sign-off, the views and the release run of release 1.1 have not run, so it is not signed off, and the figures below are still those of release 1.0. The record so far is runs/release_1_1.rst.
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e gave SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), with the frozen and equivalence checks judged, and every own check passed on the final database. `make views` read back every view, and `make release` (the release bars) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. The figures below come from that run (runs/release_1_1.rst, runs/signoff.csv).
 
-What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. `make final` makes it in the routed layout of release 1.0 by an engineering change order (doc/floorplan.rst, Engineering change order): 4 cells for the change and 504 spare cells in 21 clusters for later metal-only fixes, with 63 tie cells, are placed in free sites, no logic cell of release 1.0 moves, and only fill cells give way. Placement, pins, pin order, outline and clock tree are frozen against release 1.0 in the sign-off configuration. On the routed change, sign-off's equivalence check proved the netlist equal to the synthesis of the changed RTL, and the frozen check passed (529 cells added, none removed, resized or moved, 3,467 nets routed again; the 42 spare flops are excepted from the clock tree). The rest of sign-off has not run on it.
+What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. In the layout it is 4 cells (an AO31 and an OA31 on the two roots of the purge, and two inverters), placed in free sites beside their loads, and 504 spare cells in 21 clusters with 63 tie cells are added for later metal-only fixes (doc/floorplan.rst, Engineering change order and Spare cells). No cell of release 1.0 moved, was resized or was removed, and only fill cells gave way. Sign-off's frozen check compared placement, pins, pin order, outline and clock tree with release 1.0 (529 cells added beside the 42 spare flops, which are excepted from the clock tree; 3,467 nets routed again), and its equivalence check proved the routed netlist equal to the synthesis of the changed RTL.
 
-**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first (2 h 33 min at 8 threads, runs/release_1_1.rst) and then the change, whose detailed routing took 1 h 11 min. CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
+**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first (2 h 33 min at 8 threads, runs/release_1_1.rst), then the change (about 1 h 25 min, 1 h 11 min of it detailed routing), then runs the sign-off (16 min). CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
 
 The RTL was frozen at commit ce8be5a and changed twice after that: at bf28b3b, for design review row 16 (doc/design_review.rst), and for release 1.1.
 
 ## Targets and results
 
-The results are release 1.0's, from the closing run, `make signoff SIGNOFF_FLAGS=--record` at commit caf1cf7 (runs/closing_pass.rst, runs/signoff.csv). Bench figures are the testbench on the RTL within that run. Timing through the SRAMs rests on the SRAMs' typical-only views, and power and drop on the SRAMs' Liberty power plus the specified macro power, so those figures are estimates.
+The results are release 1.1's, from `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e (runs/release_1_1.rst, runs/signoff.csv), beside release 1.0's from its closing run (runs/closing_pass.rst). Bench figures are the testbench on the RTL within that run. Timing through the SRAMs rests on the SRAMs' typical-only views, and power and drop on the SRAMs' Liberty power plus the specified macro power, so those figures are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz | slack >= 0 with 32 ps uncertainty | +9.5 ps (met) | `make signoff`, sign-off slack check |
-| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +14.6 ps at SS, +4.1 ps at FF (met) | same |
-| SLVT share | at most 35% of cells | 11.5% (5,285 of 46,100) | same, `scripts/vt_share` on the final database |
-| starting utilization | 52% | core fixed at the 52% outline (304.2 by 75.9 um, die 24,809 um2); 53% placed, 55.5% routed | same, `make check-floorplan` and the flow's placement report |
-| routing layers | M1 to M7 signals, M8 and M9 power | held; 0 routing violations, DRC and LVS passed | same, sign-off routing, DRC and LVS checks |
-| static IR drop | 2% per rail, 1% at the sensor pins | 0.870% VDD, 0.850% VSS; 0.823% at the sensor pins (met) | same, sign-off IR check and `scripts/sensor_ir` |
-| sensor interface timing | met at SS and FF | met: setup slack 9.41 ns or more, hold slack +61.3 ps at SS and +12.7 ps at FF | same, functional mode |
-| signal slew | 320 ps | 316.8 ps at SS, 235.8 ps at FF (met) | same, sign-off electrical check |
-| clock slew at TT | 60 ps | 49.1 ps (met) | same, sign-off clock check |
-| micro-TLB hit latency | 1 cycle | 1 | bench `test=latency` in `make signoff` |
-| miss to refill latency | at most 7 cycles | 6 | same |
-| invalidate-all to sync acknowledge | at most 132 cycles | 131 | same |
-| hit throughput, three ports | 3000 per 1000 cycles | 3000 | bench `test=workload`, same |
-| second-level lookups, two ports to alternate banks | 2000 per 1000 cycles | 2000 | bench `test=bank_lookups`, same |
-| standard cells | about 50,000 (estimate) | 39,167 synthesized with 24 data micro-TLB entries, 46,100 routed without fill, tap and decap | `make signoff` (synth_cells), `scripts/vt_share` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic (the survivor is proven equivalent by `make formal`) | sign-off mutant check in `make signoff` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | sign-off coverage check in `make signoff` |
-| power at the workload, TT | no limit | 74.1 mW (estimate) | sign-off power check |
+| Target | Limit | Release 1.1 | Release 1.0 | Run |
+|---|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, 5% OCV, 933 MHz | slack >= 0 with 32 ps uncertainty | +8.7 ps (met) | +9.5 ps | `make signoff`, sign-off slack check |
+| hold at SS and FF | slack >= 0 with 8 ps uncertainty | +14.2 ps at SS, +3.6 ps at FF (met) | +14.6 ps, +4.1 ps | same |
+| SLVT share | at most 35% of cells | 11.3% (5,285 of 46,671) | 11.5% (5,285 of 46,100) | same, `scripts/vt_share` on the final database |
+| starting utilization | 52% | core fixed at the 52% outline of release 1.0 (304.2 by 75.9 um, die 24,809 um2); 55.8% routed | 55.5% routed | same, `make check-floorplan` |
+| routing layers | M1 to M7 signals, M8 and M9 power | held; 0 routing violations, DRC and LVS passed | held | same, sign-off routing, DRC and LVS checks |
+| static IR drop | 2% per rail, 1% at the sensor pins | 0.870% VDD, 0.850% VSS; 0.823% at the sensor pins (met) | the same | same, sign-off IR check and `scripts/sensor_ir` |
+| sensor interface timing | met at SS and FF | met: setup slack 9.41 ns or more, hold slack +61.2 ps at SS and +12.6 ps at FF | +61.3 ps, +12.7 ps hold | same, functional mode |
+| signal slew | 320 ps | 318.1 ps at SS, 227.5 ps at FF (met) | 316.8 ps, 235.8 ps | same, sign-off electrical check |
+| clock slew at TT | 60 ps | 49.3 ps (met) | 49.1 ps | same, sign-off clock check |
+| micro-TLB hit latency | 1 cycle | 1 | 1 | bench `test=latency` in `make signoff` |
+| miss to refill latency | at most 7 cycles | 6 | 6 | same |
+| invalidate-all to sync acknowledge | at most 132 cycles | 131 | 131 | same |
+| hit throughput, three ports | 3000 per 1000 cycles | 3000 | 3000 | bench `test=workload`, same |
+| second-level lookups, two ports to alternate banks | 2000 per 1000 cycles | 2000 | 2000 | bench `test=bank_lookups`, same |
+| standard cells | about 50,000 (estimate) | 38,933 synthesized with 24 data micro-TLB entries; 46,671 routed without fill, tap and decap, of which 571 are the change, the spares and their ties | 39,167 synthesized, 46,100 routed | `make signoff` (synth_cells), `scripts/vt_share` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 30 of 30, and 19 of 20 in control logic (the survivor is proven equivalent by `make formal`) | the same | sign-off mutant check in `make signoff` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | the same | sign-off coverage check in `make signoff` |
+| power at the workload, TT | no limit | 74.1 mW (estimate) | 74.1 mW | sign-off power check |
+| frozen layout against release 1.0 | no cell moved, resized or removed | 0 moved, 0 resized, 0 removed; 529 added (and 42 spare flops excepted from the clock tree), 3,467 nets routed again | not applicable | sign-off frozen check |
+
+The change cost 0.8 ps of setup and 0.5 ps of hold, neither on a path through the new gates. The worst setup path at SS is now the address of the 32x46 SRAM (``u_arbiter.sa_address[9]``), whose wires were routed again beside the change, and the worst path through the new gates keeps +32.9 ps (runs/release_1_1.rst). The synthesis of the changed RTL has 234 cells fewer than release 1.0's, because synthesis maps the whole design afresh. The layout keeps release 1.0's cells, so that figure does not describe the layout.
 
 The data micro-TLB has 24 entries, the top of the allowed 12 to 24, and the design still synthesizes to fewer cells than the estimate. The locked limits state 100,000 planned cells, where the specification gives about 50,000. Sign-off's size check holds the synthesized netlist to 1.5 times the locked figure, so it does not bind here.
 
 ## What is open
 
-Nothing is open in signoff/pending, whose rows are release 1.0's. These points are known and not closed:
+signoff/pending has no rows. These points are known and not closed:
 
-- Sign-off's equivalence check rests 3 of 23,998 compare points on 20,000 random cycles rather than a proof, and it compares the netlists with `scan_en` and `test_mode` low only.
+- Sign-off's equivalence check compares the netlists with `scan_en` and `test_mode` low only, and its RTL check rests 3 of 23,998 compare points on 20,000 random cycles rather than a proof.
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
-- The block's hold margin at FF is 4.1 ps. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
-- The closing run's sign-off ran in a worktree without the locked limits beside it, so its lock check was not applicable there. The release run, from the main checkout on the same build folder, compared the lock.
-- Release 1.1 has not been through the whole sign-off, `make views` or `make release`; only its frozen, equivalence and structure checks have run on the routed change. The next run is `make signoff SIGNOFF_FLAGS=--record` on the build folder that holds the start and the change.
+- The block's hold margin at FF is 3.6 ps, and its worst signal slew at SS is 1.9 ps under the limit. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
+- The recorded sign-off of release 1.1 ran on a build folder that already held the start and the change, which make had built from the same committed files in the runs of runs/release_1_1.rst. A `make signoff` of release 1.1 from an empty build folder has not completed yet.
 - The testbench does not exercise a lookup in flight at the edge of an enabling CONFIG write, nor the restart of a sync's wait by that purge, because it cannot place the write on a chosen `clk` edge. Both rest on the purge path that PID writes share.
 
 ## Using it
@@ -89,5 +91,5 @@ Tools the project needs:
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `doc/` | specification (`plan.rst`), interface, floorplan, design review |
 | `runs/` | run table, run records, layout pictures |
-| `tests/cases/` | bad inputs that each own check must fail on; `sensor_nodes/` is generated by `sensor_nodes.py` from the closing run's voltage files |
+| `tests/cases/` | bad inputs that each own check must fail on; `sensor_nodes/` is generated by `sensor_nodes.py` from sign-off's voltage files (release 1.1's run gave the same rows as release 1.0's) |
 | `tests/formal/` | the proof of the surviving control mutant |
