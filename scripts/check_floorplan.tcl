@@ -546,7 +546,7 @@ if {$left_out} {
   fail "$left_out scan flops are on no chain"
 }
 if {$stitched == 8 && !$left_out} {
-  pass "eight chains, seven on clk and one on pclk, hold every scan flop but the spares"
+  pass "eight chains, seven on clk and one on pclk, hold every scan flop[expr {$spares ? " but the $spares spares" : ""}]"
 }
 
 puts "floorplan check: $failures failures"
