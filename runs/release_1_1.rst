@@ -180,7 +180,7 @@ Against release 1.0
      - 492
      - 972
 
-The worst setup path at SS is not through the change. Several of its nets, among them the 23-load net after ``place10056``, were routed again because their cells lie beside new cells, and the path lost 0.8 ps against release 1.0's worst. The worst hold paths are release 1.0's (``scan_in[0]`` into chain 0 at FF, a slot of the instruction port at SS), with no cell of the change on them, and lost 0.5 and 0.4 ps. The cause of that was not traced. The number of endpoints under a timing exception rose because the ``pclk`` registers of the APB slave now reach the purge, and with it every valid bit and fence counter of the micro-TLBs, under the bound of the APB crossing. Sign-off's crossing check passed these paths as qualified by ``u_apb.hold_index``.
+The worst setup path at SS is not through the change. Several of its nets, among them the 23-load net after ``place10056``, were routed again because their cells lie beside new cells. Its slack is 0.8 ps under release 1.0's worst, which was on another path, and its own slack in release 1.0 was not read. The worst hold paths are release 1.0's (``scan_in[0]`` into chain 0 at FF, a slot of the instruction port at SS), with no cell of the change on them, and lost 0.5 and 0.4 ps. The cause of that was not traced. The endpoints under a timing exception rose from 492 to 972 because the purge now has paths from ``pclk`` registers of the APB slave (the CONFIG decode and ``hold_data[0]``), which the bound of the APB crossing times, and the purge reaches registers across both micro-TLBs, the arbiter and the ports. In sign-off's SS timing, 169 endpoints in those units have their worst setup path from an APB register. The added endpoints were not listed one by one. Sign-off's crossing check passed the new paths as qualified by ``u_apb.hold_index``.
 
 Paths through the change
 ------------------------

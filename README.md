@@ -10,7 +10,7 @@ The routed block of release 1.1 (signal routing; supply mesh and fill hidden): t
 
 ## Status
 
-**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e gave SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), with the frozen and equivalence checks judged, and every own check passed on the final database. `make views` read back every view, and `make release` (the release bars) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. The figures below come from that run (runs/release_1_1.rst, runs/signoff.csv).
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e gave SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), with the frozen and equivalence checks judged, and every own check passed on the final database. `make views` read back every view, and `make release` (the release bars) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. The figures below come from the recorded sign-off (runs/release_1_1.rst, runs/signoff.csv).
 
 What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. In the layout it is 4 cells (an AO31 and an OA31 on the two roots of the purge, and two inverters), placed in free sites beside their loads, and 504 spare cells in 21 clusters with 63 tie cells are added for later metal-only fixes (doc/floorplan.rst, Engineering change order and Spare cells). No cell of release 1.0 moved, was resized or was removed, and only fill cells gave way. Sign-off's frozen check compared placement, pins, pin order, outline and clock tree with release 1.0 (529 cells added beside the 42 spare flops, which are excepted from the clock tree; 3,467 nets routed again), and its equivalence check proved the routed netlist equal to the synthesis of the changed RTL.
 
@@ -44,7 +44,7 @@ The results are release 1.1's, from `make signoff SIGNOFF_FLAGS=--record` at com
 | power at the workload, TT | no limit | 74.1 mW (estimate) | 74.1 mW | sign-off power check |
 | frozen layout against release 1.0 | no cell moved, resized or removed | 0 moved, 0 resized, 0 removed; 529 added (and 42 spare flops excepted from the clock tree), 3,467 nets routed again | not applicable | sign-off frozen check |
 
-The change cost 0.8 ps of setup and 0.5 ps of hold, neither on a path through the new gates. The worst setup path at SS is now the address of the 32x46 SRAM (``u_arbiter.sa_address[9]``), whose wires were routed again beside the change, and the worst path through the new gates keeps +32.9 ps (runs/release_1_1.rst). The synthesis of the changed RTL has 234 cells fewer than release 1.0's, because synthesis maps the whole design afresh. The layout keeps release 1.0's cells, so that figure does not describe the layout.
+Against release 1.0 the worst setup slack fell by 0.8 ps and the worst hold slack by 0.5 ps, neither on a path through the new gates. The worst setup path at SS is now the address of the 32x46 SRAM (`u_arbiter.sa_address[9]`), several of whose nets were routed again beside the change, and the worst path through the new gates keeps +32.9 ps (runs/release_1_1.rst). The synthesis of the changed RTL has 234 cells fewer than release 1.0's, because synthesis maps the whole design afresh. The layout keeps release 1.0's cells, so that figure does not describe the layout.
 
 The data micro-TLB has 24 entries, the top of the allowed 12 to 24, and the design still synthesizes to fewer cells than the estimate. The locked limits state 100,000 planned cells, where the specification gives about 50,000. Sign-off's size check holds the synthesized netlist to 1.5 times the locked figure, so it does not bind here.
 
