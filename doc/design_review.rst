@@ -149,4 +149,4 @@ A micro-TLB answers without a parity check, so the check applies only to transla
      - Checking is off. A page whose word has a bad data half is looked up on the fetch port and refilled into the instruction micro-TLB, and a page with a bad tag half into the data micro-TLB. CONFIG is then written with bit 0 set. The next lookup of each page is answered from its micro-TLB at latency 1 as a hit, so a translation whose word is known to be bad is used after the check was switched on, and no error is counted or raised.
      - high
      - A CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, under the rules of a PID write. A write that keeps or clears the enable purges nothing. The RTL change is the term ``parity_enable_purge`` in ``apb_slave``, ORed with ``pid_purge`` at the top level, and release 1.1 carries it into the release 1.0 layout as an engineering change order.
-     - ``config_enable_purge`` in ``test=parity``. It fails on the release 1.0 RTL (14 errors, the first at cycle 79,766: the bad fetch page answered at latency 1 as a hit) and passes on the changed RTL, in the bench run of sign-off. Three hand-made faults of the new term, each in a copy of the RTL (without the enable's old value, without the written bit, and without the CONFIG decode), are each caught by it. A lookup in flight at the enabling edge and the restart of a sync's wait by this purge are not exercised by the testbench, because it cannot place the CONFIG write on a chosen ``clk`` edge. They rest on the purge path that PID writes share.
+     - ``config_enable_purge`` in ``test=parity``. It fails on the release 1.0 RTL (14 errors, the first at cycle 79,766: the bad fetch page answered at latency 1 as a hit) and passes on the changed RTL, in the bench run of sign-off. Three hand-made faults of the new term, each in a copy of the RTL (without the enable's old value, without the written bit, and without the CONFIG decode), are each caught by it. ``config_enable_in_flight`` places the enabling write at a fixed phase to ``clk`` and sweeps a miss of one page on the fetch and ``ls0`` ports from 12 edges before to 30 edges after the write's first ``clk`` edge. Every answer must be a correct second-level hit, and the page must stay out of the micro-TLB up to some offset and be kept from there on, with both seen (both ports change at offset 10). ``config_enable_sync_restart`` places a fabric sync ahead of the write and requires its acknowledge to follow the answer to every miss accepted two edges or more before that offset. On the release 1.0 RTL the sweep keeps the page at every offset and fails.

@@ -261,6 +261,6 @@ Not checked
 -----------
 
 - The start and the change were not rebuilt from an empty build folder at commit 9fb306e in this record. Their builds are the runs above, from committed files that this commit does not change, and make found them complete.
-- The bench does not exercise a lookup in flight at the enabling edge, nor the restart of a sync's wait by this purge. Both rest on the purge path that PID writes share.
+- The recorded sign-off's bench had no case for a lookup in flight at the enabling edge, nor for the restart of a sync's wait by this purge. ``config_enable_in_flight`` and ``config_enable_sync_restart`` (design review row 18) were added after it. They pass on the changed RTL with mutants at 30 of 30 and 19 of 20 and coverage at 99.8% of lines and 98.4% of branches (``signoff run --only bench,mutants,coverage``), and on the release 1.0 RTL the sweep fails (the page is kept at every offset from -12 to 30). They did not run in a whole sign-off.
 - Equivalence is judged with ``scan_en`` and ``test_mode`` low, and without the scan outputs.
 - The sign-off's bench, mutant and coverage checks ran on the changed RTL. The mutant draw held no mutant in the new term, which three hand-made faults cover instead (above).

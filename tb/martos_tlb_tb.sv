@@ -916,6 +916,15 @@ module martos_tlb_tb;
     forever #5.0 pclk = ~pclk;
   end
 
+  // last clk edge, to place an APB access against clk
+  realtime clk_rise_time;
+  realtime clk_rise_period;
+
+  always @(posedge clk) begin
+    clk_rise_period = $realtime - clk_rise_time;
+    clk_rise_time = $realtime;
+  end
+
   // apb master, driven at the pclk edge like the other ports
 
   int pclk_edges;
@@ -2518,6 +2527,8 @@ module martos_tlb_tb;
       two_errors_in_one_cycle();
       log_saturation();
       config_enable_purge();
+      config_enable_in_flight();
+      config_enable_sync_restart();
     endtask
 
     // a page refilled while checking is off must not be answered by a micro-TLB once checking is
@@ -2601,6 +2612,224 @@ module martos_tlb_tb;
       current().parity_count = '0;
       current().parity_log = '0;
       expect_logs();
+    endtask
+
+    bit config_access_done;
+    int config_kept_offset;
+    bit config_purge_found;
+
+    // the setup phase of the write is driven two pclk edges from now, with that edge 0.4 to 0.5 of a clk
+    // period after a clk edge. that keeps each pclk edge of the access clear of the clk edges, so the
+    // write lands on the same clk edge, counted from first_edge, in every call
+    task automatic start_config_write(logic [31:0] value, output int first_edge, output int setup_edge);
+      realtime setup_time;
+      realtime phase;
+      forever begin
+        @(posedge pclk);
+        #0.001;
+        setup_time = $realtime - 0.001 + 20.0;
+        phase = setup_time - clk_rise_time;
+        phase = phase - clk_rise_period * $floor(phase / clk_rise_period);
+        if (phase >= 0.4 * clk_rise_period && phase < 0.5 * clk_rise_period) break;
+      end
+      first_edge = cycle + int'($floor((setup_time - clk_rise_time) / clk_rise_period)) + 1;
+      setup_edge = pclk_edges + 3;
+      config_access_done = 1'b0;
+      fork
+        begin
+          @(posedge pclk);
+          #0.001;
+          apb_write(APB_CONFIG, value);
+          config_access_done = 1'b1;
+        end
+      join_none
+    endtask
+
+    task automatic finish_config_write(logic [31:0] value, int setup_edge);
+      tlb_model state;
+      `WAIT_FOR(config_access_done, 100, "the CONFIG write to complete")
+      expect_edge(apb_setup_edge, setup_edge, "the setup phase of the CONFIG write");
+      wait_ports();
+      if (current().parity_check != value[0]) begin
+        state = current().copy();
+        state.parity_check = value[0];
+        commit_now(state);
+      end
+      current().parity_inject = value[2:1];
+    endtask
+
+    // a miss of X accepted offset edges after the first clk edge of the CONFIG write that turns checking on.
+    // X refilled before the purge is cleared by it, X in flight across it is not kept, and X looked up
+    // after it is kept, so X must stay out of the micro-TLB up to some offset and be kept from there on
+    task automatic config_enable_in_flight();
+      localparam int FIRST_OFFSET = -12;
+      localparam int LAST_OFFSET = 30;
+      logic [31:0] pages[2];
+      logic [23:0] rpns[2];
+      int sweep_ports[2];
+      logic [14:0] attr;
+      bit kept[2][LAST_OFFSET - FIRST_OFFSET + 1];
+      int first_kept[2];
+      int first_edge;
+      int setup_edge;
+      int accepts[2];
+      port_state state;
+
+      // fetch page in bank 0, data page in bank 1, so both misses go to the arrays in one cycle
+      pages = '{32'h9B2C_6000, 32'h9B2C_7000};
+      rpns = '{24'h09B2C6, 24'h09B2C7};
+      sweep_ports = '{FETCH, LOAD_STORE_0};
+      attr = attributes(4'b0000, 5'b00000, 6'b000011);
+      write_set_assoc(pages[0], 2, 1'b0, 8'h00, rpns[0], attr);
+      write_set_assoc(pages[1], 2, 1'b0, 8'h00, rpns[1], attr);
+
+      for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+        write_config(32'h0);
+        check(!config_purged, "the model purges the micro-TLBs for a CONFIG write that turns checking off");
+        purge_micro();
+        settle();
+
+        start_config_write(32'h1, first_edge, setup_edge);
+        wait_edge(first_edge + offset - 2);
+        for (int index = 0; index < 2; index++) begin
+          send(sweep_ports[index], pages[index] + 32'h10, 1'b0);
+        end
+        wait_edge(first_edge + offset);
+        for (int index = 0; index < 2; index++) begin
+          accepts[index] = ports[sweep_ports[index]].last_accept_cycle;
+        end
+        finish_config_write(32'h1, setup_edge);
+
+        for (int index = 0; index < 2; index++) begin
+          state = ports[sweep_ports[index]];
+          expect_edge(accepts[index], first_edge + offset, $sformatf("the %s miss of %08h", port_name(sweep_ports[index]), pages[index]));
+          check(!state.last_response.miss && state.last_response.rpn == rpns[index] && state.last_response.attr == attr
+                && state.last_response.latency >= 6,
+                $sformatf("CONFIG enable with a %s miss of %08h at offset %0d: answered %s RPN %06h at latency %0d, not a second-level hit",
+                          port_name(sweep_ports[index]), pages[index], offset, state.last_response.miss ? "miss" : "hit",
+                          state.last_response.rpn, state.last_response.latency));
+        end
+        for (int index = 0; index < 2; index++) begin
+          state = ports[sweep_ports[index]];
+          expect_hit(sweep_ports[index], pages[index] + 32'h20, 1'b0, rpns[index], attr);
+          check(state.last_response.latency == 1 || state.last_response.latency >= 6,
+                $sformatf("%s probe of %08h answered at latency %0d", port_name(sweep_ports[index]), pages[index],
+                          state.last_response.latency));
+          kept[index][offset - FIRST_OFFSET] = state.last_response.latency == 1;
+        end
+      end
+
+      // not kept up to some offset, kept from there on, and both seen
+      for (int index = 0; index < 2; index++) begin
+        string outcomes;
+        outcomes = "";
+        first_kept[index] = LAST_OFFSET + 1;
+        for (int offset = LAST_OFFSET; offset >= FIRST_OFFSET; offset--) begin
+          if (!kept[index][offset - FIRST_OFFSET]) break;
+          first_kept[index] = offset;
+        end
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+          outcomes = {outcomes, kept[index][offset - FIRST_OFFSET] ? "k" : "-"};
+        end
+        $display("CONFIG enable purge, %s miss of X at offsets %0d to %0d (k kept): %s", port_name(sweep_ports[index]),
+                 FIRST_OFFSET, LAST_OFFSET, outcomes);
+        if (first_kept[index] == FIRST_OFFSET) begin
+          fail($sformatf("%s kept X at every offset from %0d to %0d, so the CONFIG write that turned checking on purged nothing",
+                         port_name(sweep_ports[index]), FIRST_OFFSET, LAST_OFFSET));
+        end else if (first_kept[index] > LAST_OFFSET) begin
+          fail($sformatf("%s kept X at no offset from %0d to %0d, not even after the CONFIG write had landed",
+                         port_name(sweep_ports[index]), FIRST_OFFSET, LAST_OFFSET));
+        end else begin
+          for (int offset = FIRST_OFFSET; offset < first_kept[index]; offset++) begin
+            if (kept[index][offset - FIRST_OFFSET]) begin
+              fail($sformatf("%s kept X accepted at offset %0d, but not X accepted at offset %0d, later",
+                             port_name(sweep_ports[index]), offset, first_kept[index] - 1));
+            end
+          end
+        end
+      end
+      config_kept_offset = first_kept[0] < first_kept[1] ? first_kept[0] : first_kept[1];
+      config_purge_found = config_kept_offset > FIRST_OFFSET && config_kept_offset <= LAST_OFFSET;
+    endtask
+
+    // misses of unmapped pages on ls1 from 14 edges before the first clk edge of the CONFIG write, and a
+    // fabric invalidation with its sync accepted lead edges before the last miss surely ahead of the purge
+    task automatic sync_across_config_write(logic [31:0] value, int lead, output int ack_edge, output int last_load);
+      int first_edge;
+      int setup_edge;
+      int before_purge;
+      int accept;
+      port_state state;
+
+      state = ports[LOAD_STORE_1];
+      write_config(32'h0);
+      purge_micro();
+      settle();
+      state.history.delete();
+      state.keep_history = 1'b1;
+
+      start_config_write(value, first_edge, setup_edge);
+      before_purge = first_edge + config_kept_offset - 2;
+      wait_edge(first_edge - 16);
+      for (int index = 0; index < 48; index++) begin
+        send(LOAD_STORE_1, 32'h9B2D_8000 + 32'(index % 8) * 32'h1000 + 32'(index * 16), 1'b0);
+      end
+      wait_edge(before_purge - lead - 2);
+      push_fabric(INVALIDATE_ADDRESS, 32'h9B2E_0000, 1'b0, 8'h00, 1'b0, 1'b1);
+      wait_edge(before_purge - lead);
+      expect_edge(last_fabric_accept_cycle, before_purge - lead, "the fabric invalidation");
+      finish_sync();
+      finish_config_write(value, setup_edge);
+      state.keep_history = 1'b0;
+
+      // edges from the last miss surely ahead of the purge
+      last_load = -1000;
+      foreach (state.history[index]) begin
+        accept = state.history[index].load_edge - state.history[index].latency;
+        check(state.history[index].miss, $sformatf("ls1 hit an unmapped page in the sync case, accepted at edge %0d", accept));
+        if (accept <= before_purge && state.history[index].load_edge - before_purge > last_load) begin
+          last_load = state.history[index].load_edge - before_purge;
+        end
+      end
+      ack_edge = sync_ack_cycle - before_purge;
+      if (trace) $display("CONFIG %0h, invalidation %0d edges ahead: fab_sync_ack at %0d, last answer at %0d, from the last miss ahead of the purge",
+                          value, lead, ack_edge, last_load);
+    endtask
+
+    // a fabric invalidation purges while ls1 streams misses, and its sync still waits for them when the
+    // CONFIG write that turns checking on purges again. that purge restarts the wait, so every ls1 miss
+    // accepted before it must be answered before fab_sync_ack. each placement of the invalidation is run
+    // first with a CONFIG write that leaves checking off. the rule is checked only where that run shows
+    // the sync still waiting two edges after the purge, and at least one such run must acknowledge
+    // before the last of those answers, or the restart is never tested
+    task automatic config_enable_sync_restart();
+      int plain_ack;
+      int plain_load;
+      int purged_ack;
+      int purged_load;
+      int checked;
+      int sensitive;
+
+      if (!config_purge_found) begin
+        fail("the sync case cannot be placed, because the CONFIG sweep found no edge from which X is kept");
+        return;
+      end
+      checked = 0;
+      sensitive = 0;
+      for (int lead = 10; lead <= 18; lead++) begin
+        sync_across_config_write(32'h0, lead, plain_ack, plain_load);
+        sync_across_config_write(32'h1, lead, purged_ack, purged_load);
+        if (plain_ack >= 4) begin
+          checked++;
+          if (plain_ack <= plain_load) sensitive++;
+          check(purged_ack > purged_load,
+                $sformatf("invalidation %0d edges ahead: fab_sync_ack at %0d, not after the answer at %0d to the last miss ahead of the CONFIG purge",
+                          lead, purged_ack, purged_load));
+        end
+      end
+      $display("CONFIG enable purge during a sync: %0d placements checked, %0d of them acknowledged before the last answer without the purge",
+               checked, sensitive);
+      check(sensitive > 0, "the sync case tests nothing: with no CONFIG purge the acknowledge still waited for every miss");
     endtask
 
     // a bad data half in a word with V clear is not reported, because the word cannot match

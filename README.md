@@ -56,7 +56,7 @@ signoff/pending has no rows. These points are known and not closed:
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
 - The block's hold margin at FF is 3.6 ps, and its worst signal slew at SS is 1.9 ps under the limit. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
 - The recorded sign-off of release 1.1 ran on a build folder that already held the start and the change, which make had built from the same committed files in the runs of runs/release_1_1.rst. A `make signoff` of release 1.1 from an empty build folder has not completed yet.
-- The testbench does not exercise a lookup in flight at the edge of an enabling CONFIG write, nor the restart of a sync's wait by that purge, because it cannot place the write on a chosen `clk` edge. Both rest on the purge path that PID writes share.
+- The testbench finds the `clk` edge of the enabling CONFIG purge only by a sweep (design review row 18), at the default clock periods. Its sync-restart case covers a fabric sync on `ls1`, not instruction 6, and only misses accepted two edges or more before the purge. These cases were added after the recorded sign-off and ran in the bench, mutant and coverage checks of `signoff run --only` and in CI, not in a whole sign-off.
 
 ## Using it
 
