@@ -1,7 +1,7 @@
 Timing and IR summary
 =====================
 
-Every figure below is release 1.1's and comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit 9fb306e, the sign-off of the engineering change on the layout of release 1.0 (runs/release_1_1.rst). Its verdict was SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``make release``, ``signoff run --release`` on the same database) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. runs/release_1_1.rst compares each figure with release 1.0's, whose closing run is runs/closing_pass.rst. The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
+Every figure below is release 1.1's and comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit 9fb306e, the sign-off of the engineering change on the layout of release 1.0 (runs/release_1_1.rst). Its verdict was SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``make release``, ``signoff run --release`` on the same database) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. A second ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit e1d3036 gave the same verdict and figures. runs/release_1_1.rst compares each figure with release 1.0's, whose closing run is runs/closing_pass.rst. The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
 
 Setup and hold
 --------------

@@ -49,7 +49,7 @@ The start
      - 38 swaps
      - 4 min 12 s
 
-The whole start took 2 h 33 min.
+The whole start took 2 h 33 min (2 h 00 min in the rebuild from an empty build folder below, with other runs sharing the machine).
 
 The change in the layout
 ------------------------
@@ -238,6 +238,18 @@ Close-ups of the gates of the change, 6 um around each, with cell outlines and o
 
 ``flow/eco_pictures.tcl`` (run by ``make eco-report``) draws all four from the final database.
 
+From an empty build folder
+--------------------------
+
+The recorded sign-off found the start and the change already built. To show that make rebuilds them, a second checkout with an empty build folder ran ``make signoff SIGNOFF_FLAGS=--record`` at 8 threads, beside the runs above. It was started at commit 45f93bf and stopped once the first attempt above had shown the scan checks' failure. The start's own make, already running, went on to the end (2 h 00 min). ``make signoff SIGNOFF_FLAGS=--record`` at commit e1d3036 then found the start complete and built the probe, the synthesis, the change, its fill and finishing, and ran the sign-off in 1 h 27 min. The start's inputs are the files of e56c40f at both commits.
+
+::
+
+   SIGNOFF PASS martos_tlb: 30 passed; not applicable: antenna, rebuilt, levels, record
+   make signoff ended with 0
+
+The start repeated release 1.0's detailed routing (19,420, 3,262, 2,420, 90, 3, 3 and 0 violations, the same route database), and the change repeated its own (11,237 to 0 violations). The run wrote a ``runs/signoff.csv`` equal to the recorded one, every sign-off figure but the simulator's run time was the same, and the final netlist, DEF and database are bit-identical to those of the recorded run. The two GDS files have the same size and differ only in the dates of 219 library and structure records.
+
 Views and release
 -----------------
 
@@ -260,7 +272,6 @@ The fault's command ran ``scripts/sensor_ir`` with its default database, the cur
 Not checked
 -----------
 
-- The start and the change were not rebuilt from an empty build folder at commit 9fb306e in this record. Their builds are the runs above, from committed files that this commit does not change, and make found them complete.
 - The recorded sign-off's bench had no case for a lookup in flight at the enabling edge, nor for the restart of a sync's wait by this purge. ``config_enable_in_flight`` and ``config_enable_sync_restart`` (design review row 18) were added after it. They pass on the changed RTL with mutants at 30 of 30 and 19 of 20 and coverage at 99.8% of lines and 98.4% of branches (``signoff run --only bench,mutants,coverage``), and on the release 1.0 RTL the sweep fails (the page is kept at every offset from -12 to 30). They did not run in a whole sign-off.
 - Equivalence is judged with ``scan_en`` and ``test_mode`` low, and without the scan outputs.
 - The sign-off's bench, mutant and coverage checks ran on the changed RTL. The mutant draw held no mutant in the new term, which three hand-made faults cover instead (above).

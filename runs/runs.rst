@@ -140,7 +140,7 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - :doc:`closing_pass`
    * - release 1.1 change
      - RTL of release 1.1 (parity-enable purge), on the layout of release 1.0 rebuilt from e56c40f
-     - GDS of the change on the start; ``make signoff`` at 9fb306e SIGNOFF PASS (30 checks), views read back, release run at 2e59cf3 SIGNOFF PASS (31 checks)
+     - GDS of the change on the start; ``make signoff`` at 9fb306e SIGNOFF PASS (30 checks), views read back, release run at 2e59cf3 SIGNOFF PASS (31 checks); repeated from an empty build folder at e1d3036 with the same figures
      - +8.7 (sign-off)
      - 0
      - +3.6 at FF, +14.2 at SS (sign-off)

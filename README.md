@@ -10,11 +10,11 @@ The routed block of release 1.1 (signal routing; supply mesh and fill hidden): t
 
 ## Status
 
-**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e gave SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), with the frozen and equivalence checks judged, and every own check passed on the final database. `make views` read back every view, and `make release` (the release bars) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. The figures below come from the recorded sign-off (runs/release_1_1.rst, runs/signoff.csv).
+**Release 1.1 is signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9fb306e gave SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), with the frozen and equivalence checks judged, and every own check passed on the final database. `make views` read back every view, and `make release` (the release bars) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. The figures below come from the recorded sign-off (runs/release_1_1.rst, runs/signoff.csv). A second `make signoff SIGNOFF_FLAGS=--record`, from an empty build folder at 8 threads and at commit e1d3036, rebuilt release 1.0 and the change and gave the same verdict, the same runs/signoff.csv and a bit-identical final netlist, DEF and database.
 
 What changed from release 1.0: a CONFIG write that sets the parity check enable from 0 to 1 now purges both micro-TLBs at the `clk` edge that writes CONFIG, under the rules of a PID write, so that translations held in a micro-TLB, which are not checked, are not answered after checking is turned on (doc/interface.rst, APB register map; design review row 18). A CONFIG write that keeps or clears the enable purges nothing. The RTL change is one AND term in `apb_slave` and one OR at the top level. In the layout it is 4 cells (an AO31 and an OA31 on the two roots of the purge, and two inverters), placed in free sites beside their loads, and 504 spare cells in 21 clusters with 63 tie cells are added for later metal-only fixes (doc/floorplan.rst, Engineering change order and Spare cells). No cell of release 1.0 moved, was resized or was removed, and only fill cells gave way. Sign-off's frozen check compared placement, pins, pin order, outline and clock tree with release 1.0 (529 cells added beside the 42 spare flops, which are excepted from the clock tree; 3,467 nets routed again), and its equivalence check proved the routed netlist equal to the synthesis of the changed RTL.
 
-**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first (2 h 33 min at 8 threads, runs/release_1_1.rst), then the change (about 1 h 25 min, 1 h 11 min of it detailed routing), then runs the sign-off (16 min). CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
+**Release 1.0** is the design of commit caf1cf7 (RTL of commit bf28b3b), released at commit e56c40f with SIGNOFF PASS (runs/closing_pass.rst). To rebuild it, check out e56c40f and run `make signoff` there, or run `make start` in this checkout, which unpacks that commit into `build/release-1.0/src` and builds its final database there at 8 threads, the thread count it was routed at. `make start` needs the commit in the clone's history and stops with a message if it is missing (after a shallow clone, `git fetch --unshallow` provides it). From an empty build folder `make signoff` therefore builds release 1.0 first, then the change, then runs the sign-off: 3 h 26 min in all at 8 threads in the run above (2 h 00 min for release 1.0 and 1 h 27 min for the rest, an hour of it the change's detailed routing), with other runs sharing the machine. CI does not build the start: `make ci` runs the function checks and the flow of the current RTL through placement only.
 
 The RTL was frozen at commit ce8be5a and changed twice after that: at bf28b3b, for design review row 16 (doc/design_review.rst), and for release 1.1.
 
@@ -55,8 +55,7 @@ signoff/pending has no rows. These points are known and not closed:
 - Sign-off's equivalence check compares the netlists with `scan_en` and `test_mode` low only, and its RTL check rests 3 of 23,998 compare points on 20,000 random cycles rather than a proof.
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
 - The block's hold margin at FF is 3.6 ps, and its worst signal slew at SS is 1.9 ps under the limit. A chip that times the block flat may read hold a few picoseconds worse than the block alone and should keep margin at the block's inputs.
-- The recorded sign-off of release 1.1 ran on a build folder that already held the start and the change, which make had built from the same committed files in the runs of runs/release_1_1.rst. A `make signoff` of release 1.1 from an empty build folder has not completed yet.
-- The testbench finds the `clk` edge of the enabling CONFIG purge only by a sweep (design review row 18), at the default clock periods. Its sync-restart case covers a fabric sync on `ls1`, not instruction 6, and only misses accepted two edges or more before the purge. These cases were added after the recorded sign-off and ran in the bench, mutant and coverage checks of `signoff run --only` and in CI, not in a whole sign-off.
+- The testbench finds the `clk` edge of the enabling CONFIG purge only by a sweep (design review row 18), at the default clock periods. Its sync-restart case covers a fabric sync on `ls1`, not instruction 6, and only misses accepted two edges or more before the purge. These two cases were added after both sign-off runs and ran in `signoff run --only bench,mutants,coverage` and in CI, not in a whole sign-off.
 
 ## Using it
 
