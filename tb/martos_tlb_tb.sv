@@ -1279,9 +1279,14 @@ module martos_tlb_tb;
 
     // config_purged records whether the write emptied both micro-TLBs
     task automatic write_config(logic [31:0] value);
-      tlb_model state;
       config_purged = current().config_write_purges(value);
       apb_write(APB_CONFIG, value);
+      config_written(value);
+    endtask
+
+    // the model takes a CONFIG value once the write is done
+    task automatic config_written(logic [31:0] value);
+      tlb_model state;
       if (current().parity_check != value[0]) begin
         check(ports_idle(), "testbench changed the parity check with translations in flight");
         state = current().copy();
@@ -2646,16 +2651,10 @@ module martos_tlb_tb;
     endtask
 
     task automatic finish_config_write(logic [31:0] value, int setup_edge);
-      tlb_model state;
       `WAIT_FOR(config_access_done, 100, "the CONFIG write to complete")
       expect_edge(apb_setup_edge, setup_edge, "the setup phase of the CONFIG write");
       wait_ports();
-      if (current().parity_check != value[0]) begin
-        state = current().copy();
-        state.parity_check = value[0];
-        commit_now(state);
-      end
-      current().parity_inject = value[2:1];
+      config_written(value);
     endtask
 
     // a miss of X accepted offset edges after the first clk edge of the CONFIG write that turns checking on.
