@@ -28,6 +28,16 @@ gui::clear_selections
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible true
 gui::set_display_controls "Shape Types/*" visible true
+set change_nets {}
+foreach inst [$block getInsts] {
+  if {![string match eco_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend change_nets [$net getName]
+    }
+  }
+}
 set margin [expr {6 * $micron}]
 foreach gate [$block getInsts] {
   if {![string match eco_purge_* [$gate getName]]} continue
@@ -37,14 +47,8 @@ foreach gate [$block getInsts] {
   set right [expr {[$box xMax] + $margin}]
   set top [expr {[$box yMax] + $margin}]
   select -type Inst -name eco_* -highlight 1
-  foreach inst [$block getInsts] {
-    if {![string match eco_* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        select -type Net -name [$net getName] -highlight 2
-      }
-    }
+  foreach net $change_nets {
+    select -type Net -name $net -highlight 2
   }
   save_image -area [list [expr {$left / double($micron)}] [expr {$bottom / double($micron)}] \
     [expr {$right / double($micron)}] [expr {$top / double($micron)}]] -width 800 $out/[$gate getName].png
