@@ -159,7 +159,6 @@ module assist_registers (
   logic [23:0] entry_rpn;
   logic        write_decode;
   logic        write_clk;
-  logic        inject_used;
   logic [14:0] entry_attr;
 
   // instruction register
@@ -374,8 +373,11 @@ module assist_registers (
   always_ff @(posedge write_clk) begin
     entry_word <= {tag_fields, (^tag_fields) ^ parity_inject[0], data_fields, (^data_fields) ^ parity_inject[1]};
     vsa_write_row <= {row_fields, (^row_fields) ^ (|parity_inject)};
-    inject_used <= |parity_inject;
   end
+
+  // the inject is consumed at the edge that samples it, so that a CONFIG write while the entry write waits for the
+  // banks stays pending for the next one. A write that ends in an error changes nothing and leaves the inject.
+  assign parity_inject_taken = write_decode & ~command_error;
 
   assign vsa_write_valid = mas1_valid;
   assign vsa_write_iprot = mas1_iprot;
@@ -390,14 +392,6 @@ module assist_registers (
   end
 
   assign entry_written = (state == WAIT_OPS) & ops_done & (command_op == CMD_WRITE_ENTRY);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      parity_inject_taken <= 1'b0;
-    end else begin
-      parity_inject_taken <= entry_written & inject_used;
-    end
-  end
 
   // entry read back, taken in the cycle after the array access
   assign read_bank = readback ? found_bank : mas2_epn[0];

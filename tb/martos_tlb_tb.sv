@@ -1322,6 +1322,10 @@ module martos_tlb_tb;
       current().parity_inject = value[2:1];
     endtask
 
+    task automatic expect_config();
+      apb_expect(APB_CONFIG, current().config_value(), 32'h7);
+    endtask
+
     task automatic expect_logs();
       apb_expect(APB_PARITY_LOG, current().parity_log, current().parity_log_mask());
       apb_expect(APB_PARITY_COUNT, {16'h0, current().parity_count}, 32'h0000_FFFF);
@@ -2622,6 +2626,86 @@ module martos_tlb_tb;
       config_enable_purge();
       config_enable_in_flight();
       config_enable_sync_restart();
+      inject_behind_invalidation();
+    endtask
+
+    // an entry write held behind a fabric invalidation by ID takes the inject at its decode, so inject 3
+    // written while it waits is left for the next entry write. start is the edge that accepts the
+    // invalidation, and the model takes each inject at the acceptance of the write, one edge before its decode
+    task automatic inject_behind_invalidation();
+      logic [31:0] held_page;
+      logic [31:0] next_page;
+      logic [31:0] empty_page;
+      logic [14:0] attr;
+      int start;
+      int config_edge;
+      int exceptions;
+
+      held_page = 32'h9C04_E000;
+      next_page = 32'h9C04_F000;
+      empty_page = 32'h9D04_F010;
+      attr = attributes(4'b0000, 5'b00000, 6'b000011);
+      apb_write(APB_PARITY_COUNT, 32'h0);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      expect_logs();
+
+      write_config(32'h5);
+      expect_config();
+      push_entry_registers(1'b0, 7, held_page, 4'd1, 1'b0, 8'h00, 24'h09C04E, attr, 1'b0, 1'b1);
+      wait_commands();
+      settle();
+
+      start = cycle + 3;
+      wait_edge(start - 2);
+      push_fabric(INVALIDATE_ID, 32'h0, 1'b0, 8'h5A);
+      wait_edge(start + 1);
+      void'(push_command(OP_WRITE_ENTRY, 32'h0, 32'h0));
+      wait_edge(start + 3);
+      expect_edge(last_fabric_accept_cycle, start, "the invalidation by ID");
+      expect_edge(command_accept_cycle, start + 3, "the entry write of set 4E way 7");
+
+      // inject 2 taken while the write waits, then inject 3 written
+      expect_config();
+      write_config(32'h7);
+      config_edge = cycle - start;
+      expect_config();
+      check(command_pending, $sformatf("the entry write of set 4E way 7 was answered before the CONFIG write ended at edge %0d",
+                                       config_edge));
+      wait_commands();
+      $display("parity inject behind an invalidation by ID: entry write accepted at edge 3, CONFIG 7 written by edge %0d, answered at edge %0d",
+               config_edge, command_response_cycle - start);
+      expect_config();
+      fabric_sync();
+
+      // a variable-size write with an illegal size ends in an error and leaves inject 3
+      write_variable(31, 32'h9C00_0000, 4'd12, 1'b0, 8'h00, 24'h09C000, attr);
+      check(command_results[commands_issued - 1].error, "the variable-size write of size 12 did not end in an error");
+      expect_config();
+
+      write_set_assoc(next_page, 0, 1'b0, 8'h00, 24'h09C04F, attr, 1'b0);
+      expect_config();
+      check(current().config_value() == 32'h1, "the model left an inject pending after the write of set 4F way 0");
+
+      // bad data half of the held write, then the bad tag half of the next one read beside an empty page
+      exceptions = parity_exceptions;
+      expect_array_miss(LOAD_STORE_0, held_page + 32'h10, 1'b0);
+      note_lookup(held_page + 32'h10, 1'b0);
+      check(current().parity_log == 32'h8000_2707, "the model did not log the bad data half of set 4E way 7");
+      expect_logs();
+      check(parity_exceptions == exceptions + 1, "the miss that read the bad data half of set 4E way 7 did not raise exc_parity once");
+      expect_array_miss(LOAD_STORE_1, empty_page, 1'b0);
+      note_lookup(empty_page, 1'b0);
+      check(current().parity_log == 32'h8010_2700, "the model did not log the bad tag half of set 4F way 0");
+      expect_logs();
+      check(parity_exceptions == exceptions + 2, "the miss that read the bad tag half of set 4F way 0 did not raise exc_parity once");
+
+      write_set_assoc(held_page, 7, 1'b0, 8'h00, 24'h0, attr, 1'b0);
+      write_set_assoc(next_page, 0, 1'b0, 8'h00, 24'h0, attr, 1'b0);
+      apb_write(APB_PARITY_COUNT, 32'h0);
+      current().parity_count = '0;
+      current().parity_log = '0;
+      expect_logs();
     endtask
 
     // a page refilled while checking is off must not be answered by a micro-TLB once checking is

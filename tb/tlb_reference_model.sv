@@ -150,6 +150,11 @@ package tlb_reference_model;
       dhit_count = '0;
     endfunction
 
+    // CONFIG as read over APB
+    function logic [31:0] config_value();
+      return {29'h0, parity_inject, parity_check};
+    endfunction
+
     // only a write that turns checking on purges the micro-TLBs, which do not check parity
     function logic config_write_purges(logic [31:0] value);
       return !parity_check && value[0];
@@ -440,7 +445,6 @@ package tlb_reference_model;
               variable[index].wimge = mas[MAS2][4:0];
               variable[index].perms = mas[MAS3][5:0];
               variable[index].parity_bad = parity_inject != 2'd0;
-              parity_inject = 2'd0;
               result.changes_translation = 1'b1;
             end
           end else begin
@@ -457,10 +461,13 @@ package tlb_reference_model;
             set_assoc[set][way].perms = mas[MAS3][5:0];
             set_assoc[set][way].tag_parity_bad = parity_inject[0];
             set_assoc[set][way].data_parity_bad = parity_inject[1];
-            parity_inject = 2'd0;
             mas[MAS0][2:0] = mas[MAS0][2:0] + 3'd1;
             result.changes_translation = 1'b1;
           end
+
+          // the inject is taken as the write is decoded, not when it reaches the arrays, so a CONFIG
+          // write made while it waits for the banks is left for the next entry write
+          if (!result.error) parity_inject = 2'd0;
         end
 
         OP_SEARCH: begin
