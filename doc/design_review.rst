@@ -63,7 +63,7 @@ First review
    * - 10
      - The sensor, the 32x46 and the nearby SRAMs draw about 4.3 mW in one 50 um bump cell. With bumps modelled as points the sensor pins would see about 3% of drop against 1%.
      - high
-     - Bumps are modelled as 16 um pads on the M9 straps at a 50 um pitch per rail, with one VDD and one VSS bump over the sensor, and the M8 and M9 mesh is denser over the banks.
+     - Bumps are modelled as 16 um pads on the M9 straps at 25 um steps in two rows, with VDD and VSS alternating so that each rail has a pad every 50 um. The sensor lies midway between a VSS pad 12.5 um west and a VDD pad 12.5 um east of its centre. The M8 and M9 mesh is denser over the banks.
      - Sign-off's ir check with those sources, and the project's sensor-pin drop script, at the first full pass.
 
 Second review

@@ -75,11 +75,11 @@ Each clock domain has its own reset, and either may be asserted alone. doc/inter
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - The core side is reset and every ready output falls in the cycle in which ``rst_n`` asserts. After release through the two-flop synchronizer, the block walks the set-associative array for 128 cycles and writes the boot entry, and the ready outputs rise at the 133rd ``clk`` edge after ``rst_n`` rises, as the testbench counts. The SRAM contents survive. APB accesses to core-side registers end with ``apb_pslverr`` meanwhile, and the APB side keeps running.
+     - The core side is reset and every ready output falls in the cycle in which ``rst_n`` asserts. After release through the two-flop synchronizer, the block walks the set-associative array for 128 cycles and writes the boot entry, and the ready outputs rise at the 133rd ``clk`` edge after ``rst_n`` rises, as the testbench counts. The SRAM contents survive. The APB side keeps running, and a core-side access that meets the reset ends with ``apb_pslverr`` or completes, by the rules of "Martos-TLB interface", Resets.
    * - ``presetn`` alone
-     - The APB side is reset, ``apb_pready`` and ``sensor_alarm`` stay low, and the sensor is idle. The core side keeps translating. The APB side leaves reset at the second ``pclk`` edge after ``presetn`` is sampled high.
+     - The APB side is reset, ``apb_pready`` and ``sensor_alarm`` stay low, and the sensor is idle. The core side keeps translating. The APB side leaves reset at the second ``pclk`` edge after ``presetn`` rises.
 
-``test_mode`` and ``scan_en`` are low in functional mode. For scan shift, the tester raises ``test_mode`` and ``scan_en`` with both resets held inactive, and runs both clocks at 100 MHz. ``test_mode`` makes the reset synchronizers pass the raw reset ports, so a reset asserted during test reaches the flip-flops at once. ``scan_en`` is also the test enable of every clock gate, so every gated register shifts. ``scan_out`` is held low while ``test_mode`` is low. Both controls change only between modes; the block's constraints give ``test_mode`` no timing and time ``scan_en`` at half the period of the chain's clock.
+``test_mode`` and ``scan_en`` are low in functional mode. For scan shift, the tester raises ``test_mode`` and ``scan_en`` with both resets held inactive, and runs both clocks at 100 MHz. ``test_mode`` makes the reset synchronizers pass the raw reset ports, so a reset asserted during test reaches the flip-flops at once. ``scan_en`` is also the test enable of every clock gate, so every gated register shifts. ``scan_out`` is held low while ``test_mode`` is low. Sign-off holds ``scan_en`` and ``test_mode`` constant in each mode (``scan_en`` is 0 in ``func`` and 1 in ``shift``), and neither is timed inside the block. In full scan ``scan_en`` changes at every capture, and the delay from ``scan_en`` to the scan flip-flops and clock gates is not bounded by the block's sign-off.
 
 .. list-table:: Scan chains (placement of the current floorplan, ``scan_chains.rpt``)
    :header-rows: 1
@@ -132,7 +132,7 @@ Views
    * - ``martos_tlb_func.sdc``, ``martos_tlb_shift.sdc``
      - the functional and scan shift constraints as read after the clock tree
    * - ``martos_tlb_ss.lib``, ``martos_tlb_tt.lib``, ``martos_tlb_ff.lib``
-     - timing models at SS, TT and FF
+     - timing models of the functional mode at SS, TT and FF
    * - ``thermal_droop_sensor.lef``, ``thermal_droop_sensor_ss.lib``, ``thermal_droop_sensor_tt.lib``, ``thermal_droop_sensor_ff.lib``, ``thermal_droop_sensor.sv``
      - the sensor's abstract, timing models and stub, as the block was built with them (from ``views/`` and ``models/``)
    * - ``readback.txt``

@@ -243,7 +243,7 @@ Entry selection. With TLBSEL 0 the entry is way ESEL[2:0] of set EPN[19:12] of M
 
 Write entry. A set-associative entry always holds a 4 KB page, so its TSIZE and IPROT are not stored and read back as 1 and 0. A write of the variable-size array stores every field. Each write with TLBSEL 0 advances NV by one, modulo 8, whichever way it wrote. An entry written with V clear is invalid, IPROT entries included.
 
-Read entry. MAS1, MAS2 (EPN and WIMGE), MAS3 and MAS7 are loaded from the entry. A set-associative entry gives EPN[31:20] from its tag and EPN[19:12] from the set. Parity is not checked.
+Read entry. MAS1, MAS2 (EPN and WIMGE), MAS3 and MAS7 are loaded from the entry. A set-associative entry gives EPN[31:20] from its tag and EPN[19:12] from the set. An invalid entry reads with V clear, and its other stored fields are free. Parity is not checked.
 
 Search. Entries are matched as for a translation, with the single ID SPID in place of the three PIDs and SAS as the address space. On a hit, MAS0 (TLBSEL and ESEL), MAS1, MAS2, MAS3 and MAS7 describe the entry and ``cmd_rsp_hit`` is set. On a miss the MAS registers keep their values.
 
@@ -328,11 +328,11 @@ Requests that meet
    * - a hit in both arrays
      - The variable-size entry answers, and the EA is logged with a count.
    * - two hits within one array, or overlapping micro-TLB entries
-     - A software error. One of the entries answers whole (the lowest way or index), never a mixture of two.
+     - A software error. One matching entry answers whole, never a mixture. It is the lowest way or index of the array or micro-TLB that answers, so a micro-TLB that holds only one of the entries answers with that one.
    * - a parity error in one way
      - That way misses, and the error is logged. If another entry answers, the lookup is a hit and refills normally; otherwise it is a miss and ``exc_parity`` is raised.
    * - a parity error in the 32x46 row of a variable-size hit
-     - The lookup is a miss, nothing is refilled, ``exc_parity`` is raised and the error is logged.
+     - The lookup is a miss, nothing is refilled, ``exc_parity`` is raised and the error is logged. No double hit is logged.
    * - entry write and invalidation of the same entry
      - They take effect in the order in which they reach the arrays, not the order in which they were accepted. An invalidation holds both banks from its read to its clear, so a write that reaches the arrays during that window waits and lands after the clear.
    * - two refills of one micro-TLB in one cycle
@@ -343,7 +343,9 @@ Requests that meet
 Resets
 ------
 
-``rst_n`` alone. The core side is reset. Every ready output of the core side falls in the cycle in which ``rst_n`` asserts, and requests and responses in flight are dropped. The SRAMs keep their contents, so after ``rst_n`` is released the block clears the set-associative array by an invalidate-all walk (128 cycles), clears every variable-size entry and then writes the boot entry below. ``*_req_ready``, ``cmd_ready`` and ``fab_ready`` stay low until the walk ends. A ``fab_sync_ack`` that is high when ``rst_n`` asserts falls during the reset. A ``fab_sync`` that is high during the reset or the walk is acknowledged when the walk ends. The assist registers, PIDs, logs and configuration are reset to their reset values. While ``rst_n`` is low, APB accesses to core-side registers end with ``apb_pslverr``. The APB side keeps running.
+``rst_n`` alone. The core side is reset. Every ready output of the core side falls in the cycle in which ``rst_n`` asserts, and requests and responses in flight are dropped. The SRAMs keep their contents, so after ``rst_n`` is released the block clears the set-associative array by an invalidate-all walk (128 cycles), clears every variable-size entry and then writes the boot entry below. ``*_req_ready``, ``cmd_ready`` and ``fab_ready`` stay low until the walk ends. A ``fab_sync_ack`` that is high when ``rst_n`` asserts falls during the reset. A ``fab_sync`` that is high during the reset or the walk is acknowledged when the walk ends. The assist registers, PIDs, logs and configuration are reset to their reset values.
+
+The APB side keeps running and learns of the reset through a two-flop crossing, at the second ``pclk`` edge after ``rst_n`` falls. A core-side access whose setup phase is sampled after that edge, and before the APB side has seen the release, ends with ``apb_pslverr`` and read data zero without wait states. One sampled at the first edge after the fall ends with the same error after two wait states, and one sampled at the second edge after one. An access that is waiting when ``rst_n`` falls ends with ``apb_pslverr`` at the fourth ``pclk`` edge after the fall or later, unless its acknowledge has already crossed to ``pclk``. It then ends normally by the third edge, and the reset undoes a write that it made.
 
 .. list-table:: Boot entry (variable-size entry 0)
    :header-rows: 1
@@ -361,7 +363,9 @@ Resets
    * - WIMGE
      - I and G (``attr[10:6]`` = 0b01010)
 
-``presetn`` alone. The APB side is reset. ``apb_pready`` stays low while ``presetn`` is low, the sensor is idle and ``sensor_alarm`` is low. The core side keeps translating, and core-side registers keep their values. The APB side leaves reset at the second ``pclk`` edge after ``presetn`` is sampled high, through its reset synchronizer. A transfer whose setup phase comes before that edge is answered once the APB side has left reset, with one or two more wait states than the tables below give.
+``presetn`` alone. The APB side is reset. ``apb_pready`` stays low while ``presetn`` is low, the sensor is idle and ``sensor_alarm`` is low. The core side keeps translating, and core-side registers keep their values. The core side does not need ``pclk``, so ``pclk`` may be stopped while ``presetn`` is low. The APB side leaves reset at the second ``pclk`` edge after ``presetn`` rises, through its reset synchronizer. A transfer whose setup phase is sampled at the first ``pclk`` edge after ``presetn`` rises takes two more wait states than "Martos-TLB specification", Handshake timing, gives, and one sampled at the second edge takes one more.
+
+If ``presetn`` cut a core-side transfer in its access phase, that handshake's acknowledge can still be high on the ``clk`` side when the APB side leaves reset. The first core-side transfer after it may then take one more wait state than the rule above gives if its setup phase is sampled at the first, second or third ``pclk`` edge after ``presetn`` rises.
 
 APB slave
 ---------
@@ -388,7 +392,7 @@ APB slave
      - out
      - high while either alarm status bit is set and enabled
 
-Registers on the APB side answer in the access phase with no wait state. Core-side registers cross to ``clk`` by a request and acknowledge handshake, so ``apb_pready`` rises some cycles later. An unmapped address, or a write to a read-only register, ends with ``apb_pslverr`` and changes nothing.
+Registers on the APB side answer in the access phase with no wait state. Core-side registers cross to ``clk`` by a request and acknowledge handshake, so ``apb_pready`` rises some cycles later. An unmapped address, or a write to a read-only register, ends with ``apb_pslverr`` and changes nothing. Fields not listed below read as zero and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +451,7 @@ Registers on the APB side answer in the access phase with no wait state. Core-si
      - ALARM_STATUS
      - APB
      - RW
-     - [1] droop alarm; [0] temperature alarm; write 1 to clear; [9] droop alarm enable, [8] temperature alarm enable (reset 0b11)
+     - [1] droop alarm; [0] temperature alarm; [9] droop alarm enable, [8] temperature alarm enable (reset 0b11). A status bit is set by a capture beyond its limit whatever its enable, and stays set until a write of 1 clears it.
 
 A way reports a tag-half parity error for every word that a lookup or search reads, because the bad bit may lie in the tag, and a data-half error only when its tag, TS and TID match. A 32x46 row is checked only when its variable-size entry hits. A way with an error never takes part in a double hit. A CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, under the same rules as a PID write (see Invalidation): a lookup in flight at that edge is answered, but its translation is not kept, and the purge restarts a sync's wait for the requests then held. So every translation answered from a micro-TLB after that edge was loaded by a lookup that checked parity. A CONFIG write that leaves the enable as it was, or clears it, purges nothing.
 

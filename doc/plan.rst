@@ -411,7 +411,7 @@ The purge pulse is high in the cycle whose ending edge makes a change's last arr
 Invalidate engine
 ~~~~~~~~~~~~~~~~~
 
-The engine runs one invalidation at a time, fabric first. A fabric invalidation is held in the fabric register from acceptance until it finishes, and ``fab_ready`` is low meanwhile. Edges below are counted from the edge that accepts the fabric invalidation. A local invalidation starts two edges later than a fabric one, and its ``cmd_rsp_valid`` comes two edges after the fabric figure for the sync acknowledge.
+The engine runs one invalidation at a time, fabric first. A fabric invalidation is held in the fabric register from acceptance until it finishes, and ``fab_ready`` is low meanwhile. Edges below are counted from the edge that accepts the fabric invalidation. A local invalidation starts one edge later than a fabric one, counted from the edge that accepts the instruction, so its last write and purge come at edges 7, 259 and 131, one edge after the fabric figures, and its ``cmd_rsp_valid`` comes two edges after the fabric figure for the sync acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -485,7 +485,7 @@ Decisions
 - A lookup loaded at the edge of a PID write is answered but not refilled.
 - Local invalidations run in the invalidate engine and share its priority, ahead of instructions.
 - A sync tracker also waits for a fabric invalidation accepted at the edge at which ``fab_sync`` is first sampled high.
-- Parity inject is sampled when the entry write is decoded, and ``parity_inject_taken`` pulses only if it was nonzero.
+- Parity inject is sampled and cleared at the edge that decodes an entry write (``parity_inject_taken``), unless the write ends in an error, which leaves it for the next write. An inject written while the entry write waits for the banks is therefore kept for the next entry write, and a CONFIG write at the decoding edge wins.
 - The 32x46 is read for every lookup in S, whether it hits or not, which keeps the compare out of the chip enable at a small cost in power.
 - No read of SRAM data relies on the output holding past the cycle after the access.
 
@@ -527,7 +527,7 @@ A core reset of any length, down to one ``clk`` cycle, is caught on ``pclk`` bec
 Handshake timing
 ~~~~~~~~~~~~~~~~
 
-At the ``pclk`` edge that samples the setup phase, the slave loads the hold registers and raises the request. The ``clk`` side sees the request after its synchronizer, and within three ``clk`` cycles it writes or reads the register and raises the acknowledge. Two ``pclk`` edges later the acknowledge is seen, the request falls and ``apb_pready`` is driven high for one cycle. A new request is raised only after the acknowledge has been seen low again. With ``clk`` at 933 MHz and ``pclk`` at 100 MHz:
+At the ``pclk`` edge that samples the setup phase, the slave loads the hold registers and raises the request. The ``clk`` side sees the request after its synchronizer, and within three ``clk`` cycles it writes or reads the register and raises the acknowledge. Two ``pclk`` edges later the acknowledge is seen, the request falls and ``apb_pready`` is driven high for one cycle. A new request is raised only after the acknowledge has been seen low again. With ``clk`` at 933 or 1066.5 MHz and ``pclk`` at 100 MHz, a transfer takes the wait states below. Near a reset of either side it takes those given in "Martos-TLB interface", Resets.
 
 .. list-table::
    :header-rows: 1
@@ -535,22 +535,19 @@ At the ``pclk`` edge that samples the setup phase, the slave loads the hold regi
    * - Access
      - Wait states
      - pclk cycles in the transfer
-   * - APB-side register, or any error response
+   * - APB-side register, unmapped address, or write to a read-only register
      - 0
      - 2
-   * - core-side register, with one or more idle cycles after the previous core-side transfer
+   * - core-side register, with one or more idle cycles after the previous core-side transfer, or directly after one that ended with an error (a write to a read-only register, or an access during a core reset)
      - 3
      - 5
-   * - core-side register, with its setup phase directly after a core-side transfer
+   * - core-side register, with its setup phase directly after a core-side transfer that was carried out
      - 4
      - 6
-   * - any transfer whose setup phase is sampled before the second ``pclk`` edge after ``presetn`` rises
-     - 1 or 2 more
-     - 3 or more
 
 ``presetn`` alone resets the APB side, SENSOR_CODES included. ``apb_pready`` and ``sensor_alarm`` fall in the cycle in which ``presetn`` asserts. A core-side write whose request was already raised either completes on the ``clk`` side or is dropped, and no other register changes.
 
-``rst_n`` alone resets the core-side registers. From the second ``pclk`` edge after ``rst_n`` falls, every core-side access ends with ``apb_pslverr`` and read data zero. A core-side access whose setup phase begins five ``pclk`` cycles or more after ``rst_n`` rises is carried out. A core-side access that meets a core reset while it waits ends with ``apb_pslverr`` and leaves the registers at their reset values. APB-side registers and the sensor keep working throughout.
+``rst_n`` alone resets the core-side registers. The APB side learns of the fall through ``u_core_reset_seen`` and ``u_core_running_sync`` at the second ``pclk`` edge after it, and no clean crossing can learn of it sooner, so an access that is set up or waiting near the fall ends as "Martos-TLB interface", Resets, gives. A core-side access whose setup phase begins five ``pclk`` cycles or more after ``rst_n`` rises is carried out. APB-side registers and the sensor keep working throughout.
 
 A write of SENSOR_CTRL with bit 0 set, completing at edge C, drives ``start`` from C to C+1. The sensor samples ``start`` at C+1, and its codes are captured into SENSOR_CODES at C+2, which also updates the alarm status. A read whose setup phase is sampled at C+1 still returns the previous codes.
 
@@ -651,7 +648,7 @@ The held register index, direction and write data of the APB handshake are bound
 Power and drop
 --------------
 
-The grid carries VDD and VSS at 0.7 V (typical corner). The limits are a static drop of 2% per rail (14 mV) and 1% at the sensor's pins (7 mV). The block draws its logic power from the workload run, plus 1.2 mW for each 128x64 SRAM, 0.5 mW for the 32x46 and 3 mA (2.1 mW) for the sensor. The sixteen SRAMs alone give 19.2 mW over about 2 x 83 x 43 um, about 2.7 W/mm2 over the banks, so the M8 and M9 mesh is denser there. The chip feeds M9 through bumps, modelled as 16 um pads on the M9 straps at a 50 um pitch per rail, with one VDD and one VSS bump directly over the sensor so that its 3 mA does not cross the mesh. The drop at the sensor's pins is read by the project's own script from the drop that sign-off writes. In a hierarchy the drop limit would be shared out between the levels; this block is one level and takes the whole 2%.
+The grid carries VDD and VSS at 0.7 V (typical corner). The limits are a static drop of 2% per rail (14 mV) and 1% at the sensor's pins (7 mV). The block draws its logic power from the workload run, plus 1.2 mW for each 128x64 SRAM, 0.5 mW for the 32x46 and 3 mA (2.1 mW) for the sensor. The sixteen SRAMs alone give 19.2 mW over about 2 x 83 x 43 um, about 2.7 W/mm2 over the banks, so the M8 and M9 mesh is denser there. The chip feeds M9 through bumps, modelled as 16 um pads on the M9 straps at 25 um steps in two rows, with VDD and VSS alternating so that each rail has a pad every 50 um. The sensor lies midway between a VSS pad 12.5 um west of its centre and a VDD pad 12.5 um east of it, so that its 3 mA crosses little of the mesh. The pad rows are placed in "Martos-TLB floorplan, power grid and scan", Supply bumps and static drop. The drop at the sensor's pins is read by the project's own script from the drop that sign-off writes. In a hierarchy the drop limit would be shared out between the levels; this block is one level and takes the whole 2%.
 
 Floorplan
 ---------
@@ -709,10 +706,10 @@ The model keeps every state of the arrays and registers that an outstanding requ
 * A request accepted after an instruction that changes translations has completed must see that change.
 * After a sync is acknowledged, by ``fab_sync_ack`` or instruction 6, no response may come from a state before the invalidations it covers, and every request accepted before such an invalidation must already have been answered.
 * A lookup racing an unsynced change may return the old or the new translation.
-* With overlapping entries, any one matching entry's whole translation is accepted.
+* With overlapping entries, the whole translation of any one matching entry is accepted, because the entry that answers depends on what each micro-TLB holds ("Martos-TLB interface", Requests that meet).
 * The fields of an entry that an invalidation matched are undefined, and the first read-back of them is taken as their value.
 
-The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. When the lookups of both banks reach M at one edge and both find an error, PARITY_COUNT goes up by one and PARITY_LOG takes bank 0's error, whichever port issued it, and ``exc_parity`` is high for the one cycle of their miss responses. A bad data half in a word with V clear is not reported, because the word cannot match. A stream of 65,538 lookups, each hitting both arrays beside a way with a bad tag half, brings PARITY_COUNT and DHIT_COUNT to 0xFFFF, where they stay while PARITY_LOG and DHIT_EA follow the last event. The counters are driven there by traffic, because the testbench does not reach inside the design. The run ends by refilling a page with a bad data half into the instruction micro-TLB and one with a bad tag half into the data micro-TLB while checking is off, and then setting CONFIG[0]: the next lookup of each page must miss from the second level with ``exc_parity``, counted and logged. Before that, CONFIG writes that keep the enable at 1 or at 0, change only the inject field, or clear the enable, and a PARITY_COUNT write with bit 0 set while checking is off, must leave a page held in each micro-TLB answering at latency 1.
+The model reports a tag-half parity error for every word that a lookup or search reads and a data-half error only in a way that matches, as doc/interface.rst gives, and an invalidation clears the injected errors of the words it removes. The ``parity`` run reads a way with a bad tag half without matching it, once beside a hit and once in a miss, and checks the count, the log and ``exc_parity``. When the lookups of both banks reach M at one edge and both find an error, PARITY_COUNT goes up by one and PARITY_LOG takes bank 0's error, whichever port issued it, and ``exc_parity`` is high for the one cycle of their miss responses. A bad data half in a word with V clear is not reported, because the word cannot match. A stream of 65,538 lookups, each hitting both arrays beside a way with a bad tag half, brings PARITY_COUNT and DHIT_COUNT to 0xFFFF, where they stay while PARITY_LOG and DHIT_EA follow the last event. The counters are driven there by traffic, because the testbench does not reach inside the design. The run ends by refilling a page with a bad data half into the instruction micro-TLB and one with a bad tag half into the data micro-TLB while checking is off, and then setting CONFIG[0]: the next lookup of each page must miss from the second level with ``exc_parity``, counted and logged. Before that, CONFIG writes that keep the enable at 1 or at 0, change only the inject field, or clear the enable, and a PARITY_COUNT write with bit 0 set while checking is off, must leave a page held in each micro-TLB answering at latency 1. Last, an entry write held behind an invalidation by ID takes the inject pending at its decode, and an inject written while it waits must stay pending (CONFIG is read at each step), pass a write that ends in an error, and invert the tag half of the next entry write, which a lookup of that set must report with ``exc_parity``.
 
 The ``apb_reset`` run follows a start write (ending at edge C) directly with a read of SENSOR_CODES, which must return the previous codes. The sensor model's codes are changed just after C and again just after C+1, so the captured codes show that the sensor sampled ``start`` at C+1. The sensor model records the ``trim`` value at its pins whenever it samples ``start`` high, and counts those edges. After each start write the run checks that the sensor saw exactly one start, with the trim value just written to SENSOR_CTRL. The testbench reads these records from the sensor model and does not reach inside the design.
 
@@ -732,4 +729,4 @@ The invalidation, sync and refill rules are a coherence protocol, and they are m
 RTL freeze
 ----------
 
-The RTL was frozen at commit ce8be5a. The first full pass to GDS and the whole sign-off run on it called for no RTL change. One change followed, at commit bf28b3b, for a failing testbench case of design review row 16: the data micro-TLB skips a duplicate refill when it chooses the port to write. Release 1.0 carries the RTL of bf28b3b. A second change came after release 1.0, for release 1.1: a CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs. Before it, translations already held in a micro-TLB were answered unchecked after parity checking was turned on, which a safety check that is switched on must not allow. The change is one AND term in ``apb_slave`` and one OR at the top level, and it is made in the layout of release 1.0 as an engineering change order (doc/floorplan.rst, Engineering change order). From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.
+The RTL was frozen at commit ce8be5a. The first full pass to GDS and the whole sign-off run on it called for no RTL change. One change followed, at commit bf28b3b, for a failing testbench case of design review row 16: the data micro-TLB skips a duplicate refill when it chooses the port to write. Release 1.0 carries the RTL of bf28b3b. A second change came after release 1.0, for release 1.1: a CONFIG write that sets the parity check enable from 0 to 1 purges both micro-TLBs. Before it, translations already held in a micro-TLB were answered unchecked after parity checking was turned on, which a safety check that is switched on must not allow. The change is one AND term in ``apb_slave`` and one OR at the top level, and it was made in the layout of release 1.0 as an engineering change order. A third change came after release 1.1, for release 1.2: the parity inject is cleared at the edge that decodes the entry write that takes it, not after that write has reached the arrays. Before it, an inject written while an entry write waited behind an invalidation was cleared by that write and lost, and CONFIG showed the earlier inject as pending until the write ended. The change makes ``parity_inject_taken`` a decode term in ``assist_registers`` in place of a register, and release 1.2 is a new run of the flow from its RTL. From the freeze on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message, and coverage (90% of lines and branches) is part of the checks that CI runs.
