@@ -350,7 +350,7 @@ Every run uses 8 threads and writes under ``build/flow``. The RTL, design.json, 
    * - routing layers
      - ``MAX_ROUTING_LAYER`` is M7, ``MIN_ROUTING_LAYER`` is M1 or M2, no signal wire on M8 or M9, and M8 and M9 hold the supply mesh
    * - core
-     - ``CORE_UTILIZATION`` is 52 and ``CORE_ASPECT_RATIO`` 0.25; placed utilization within 6 points of 52% (repair buffers and taps add a few), aspect within 0.2 of 4
+     - ``DIE_AREA`` and ``CORE_AREA`` fix the outline at the 52% outline of the RTL freeze, the die area is at most the goal of 24,810 um2, placed utilization is within 6 points of 52% (repair buffers, the clock tree, taps and spare cells add a few), and the aspect is within 0.2 of 4
    * - sensor
      - at the middle of the south edge within 1 um, no cell within 3 um, the 32x46 SRAM within 3 um above the keep-out
    * - macros

@@ -81,7 +81,7 @@ proc box_um {inst} {
   return [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
 }
 
-# utilization counts cells, taps and macros over the core. The outline is frozen, so repair buffers and the clock tree raise it above the 52% that the core was sized for.
+# utilization counts cells, taps and macros over the core. The outline was sized at 52% and then fixed, so repair buffers, the clock tree and the spare cells add a few points.
 set area 0.0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -96,10 +96,10 @@ set utilization [expr {100 * $area / ($core_width * $core_height)}]
 if {$unplaced} {
   fail "$unplaced instances are not placed"
 }
-if {$utilization >= 46 && $utilization <= 65} {
-  pass [format "utilization %.1f%% (46 to 65%%)" $utilization]
+if {abs($utilization - 52) <= 6} {
+  pass [format "utilization %.1f%% (52%% within 6 points)" $utilization]
 } else {
-  fail [format "utilization %.1f%% is outside 46 to 65%%" $utilization]
+  fail [format "utilization %.1f%% is not within 6 points of 52%%" $utilization]
 }
 set die [$block getDieArea]
 set die_area [expr {[$die dx] * [$die dy] / $micron / $micron}]

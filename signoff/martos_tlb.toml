@@ -86,6 +86,13 @@ says = "is turned MY R0 R0 R0"
 needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
 
 [[fault]]
+name = "utilization_over"
+build = "openroad -exit -no_init tests/cases/raise_utilization.tcl"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/eco/6_final.odb"
+says = "is not within 6 points of 52%"
+needs = ["build/flow/results/asap7/martos_tlb/eco/6_final.odb"]
+
+[[fault]]
 name = "signal_on_m8"
 build = "openroad -exit -no_init tests/cases/signal_on_m8.tcl"
 command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/eco/6_final.odb"
