@@ -23,7 +23,7 @@ ORFS_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS = $(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(FLOW_VARIANT))
 
-.PHONY: start-tree start eco eco-probe sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts grt route final signoff release ci function early own-checks own-checks-final views ci-layout
+.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts grt route final signoff release ci function early own-checks own-checks-final views ci-layout
 
 sources:
 	DESIGN_JSON=$(DESIGN_JSON) FLOW_CONFIG=$(FLOW_CONFIG) flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -75,77 +75,17 @@ grt: cts
 route: cts
 	$(ORFS) route
 
-# release 1.1 is an engineering change on the layout of release 1.0, which is rebuilt from its own commit at the
-# thread count it was built with, because detailed routing repeats exactly only at a fixed count
-RELEASE_1_0 := e56c40fe21e011ebff4ed43220e2d21b7da88fa7
-START_TREE := build/release-1.0/src
-START_CORES := 8
-START_RESULTS := $(START_TREE)/build/flow/results/asap7/martos_tlb/base
-START_DATABASE := $(START_RESULTS)/6_final.odb
-
-start-tree:
-	flow/start_tree.sh $(RELEASE_1_0) $(START_TREE)
-
-# the start tree's own make, without this make's variables
-start: start-tree
-	env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(START_TREE) final NUM_CORES=$(START_CORES)
-
-# the start design synthesized again with the points of the change kept by name, to find them in its layout
-PROBE_SOURCE := $(WORK_HOME)/eco_probe/source
-PROBE_NETLIST := $(WORK_HOME)/results/asap7/martos_tlb/eco_probe/1_2_yosys.v
-
-eco-probe: start-tree
-	python3 flow/eco_probe.py $(START_TREE) $(PROBE_SOURCE)
-	$(call ORFS_RUN,$(CURDIR)/$(START_TREE),$(PROBE_SOURCE),eco_probe) synth
-
-ECO_VARIANT := eco
-ECO_RESULTS := $(WORK_HOME)/results/asap7/martos_tlb/$(ECO_VARIANT)
-ECO_LIBERTY := $(foreach group,AO OA INVBUF SIMPLE,$(foreach vt,L R SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib.gz))) \
-	$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_32x46.lib \
-	views/thermal_droop_sensor_ss.lib
-ECO_POINTS := purge u_apb.config_write u_apb.check_enable u_apb.hold_data[0]
-
-# the change is placed and routed again only when its scripts, its points or its start change, and filled and
-# finished again only when those or the fill and finishing scripts change
-eco: start eco-probe synth
-	mkdir -p $(ECO_RESULTS) $(WORK_HOME)/keys
-	python3 scripts/eco_points.py --liberty $(ECO_LIBERTY) --probe $(PROBE_NETLIST) --design $(START_RESULTS)/6_final.v \
-		--points $(foreach point,$(ECO_POINTS),'$(point)') --out $(WORK_HOME)/eco_points.json
-	key=$$(cat flow/eco_change.tcl flow/eco_spares.tcl $(WORK_HOME)/eco_points.tcl $(START_DATABASE) | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(WORK_HOME)/keys/$(ECO_VARIANT) 2>/dev/null)" != "$$key" ]; then \
-		rm -f $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*; \
-		echo "$$key" >$(WORK_HOME)/keys/$(ECO_VARIANT); \
-	fi
-	key=$$(cat flow/eco_fill.tcl flow/config.mk flow/final_rc.tcl flow/final_eco.tcl | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(WORK_HOME)/keys/$(ECO_VARIANT)_finish 2>/dev/null)" != "$$key" ]; then \
-		rm -f $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/6_*; \
-		echo "$$key" >$(WORK_HOME)/keys/$(ECO_VARIANT)_finish; \
-	fi
-	$(MAKE) --no-print-directory $(ECO_RESULTS)/6_final.gds
-
-$(ECO_RESULTS)/5_2_route.odb:
-	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_change.tcl RUN_LOG_NAME_STEM=5_eco \
-		ECO_START=$(abspath $(START_DATABASE)) ECO_POINTS=$(WORK_HOME)/eco_points.tcl ECO_SPARES=$(CURDIR)/flow/eco_spares.tcl ECO_VT=L
-
-# the start's fill cells back where the change left them room
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_2_route.odb
-	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(ECO_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_fill.tcl RUN_LOG_NAME_STEM=5_eco_fill
-	cp $(START_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-
-# finishing as in the flow, with the same repair on the routed database
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
-	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(ECO_VARIANT)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
-final: eco
+# finishing, with the threshold-swap repair of the routed database (flow/final_rc.tcl)
+final: route
+	$(ORFS) finish
 
 SIGNOFF_OUT ?= build/signoff/martos_tlb
 SIGNOFF_JOBS ?= 8
 
 # --record renews runs/signoff.csv, which the record check compares later runs with
 SIGNOFF_FLAGS ?=
-FINAL_DATABASE := $(ECO_RESULTS)/6_final.odb
-FINAL_NETLIST := $(ECO_RESULTS)/6_final.v
+FINAL_DATABASE := $(RESULTS_DIR)/6_final.odb
+FINAL_NETLIST := $(RESULTS_DIR)/6_final.v
 
 # the own checks run even when the signoff command fails, and either failure fails the target
 signoff: final
@@ -183,7 +123,7 @@ bump-sources:
 # hand-off views
 VIEWS_DIR ?= build/views
 VIEWS_DATABASE ?= $(FINAL_DATABASE)
-VIEWS_GDS ?= $(ECO_RESULTS)/6_final.gds
+VIEWS_GDS ?= $(RESULTS_DIR)/6_final.gds
 PYTHON_EXE ?= python3
 
 # extract needs a detailed route. estimate uses the global route instead, so that the views can be tried on an earlier database.
@@ -217,19 +157,6 @@ views: final
 	cp $(VIEWS_GDS) $(VIEWS_DIR)/martos_tlb.gds
 	cp views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib models/thermal_droop_sensor.sv $(VIEWS_DIR)
 	$(MAKE) --no-print-directory views-readback
-
-# the record of the change: the worst paths through its gates at SS and FF, each corner in a session of its own with
-# the SPEF of the views, and pictures of the spare clusters and of each gate of the change
-ECO_REPORT_DIR ?= build/eco_report
-
-.PHONY: eco-report
-eco-report:
-	mkdir -p $(ECO_REPORT_DIR)
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_ss VIEWS_CORNER=ss VIEWS_LIB_FILES='$(VIEWS_LIBS_ss)' \
-		ECO_DATABASE=$(abspath $(FINAL_DATABASE)) ECO_SPEF=$(abspath $(VIEWS_DIR))/martos_tlb_ss.spef >$(ECO_REPORT_DIR)/paths_ss.txt
-	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_paths.tcl RUN_LOG_NAME_STEM=eco_paths_ff VIEWS_CORNER=ff VIEWS_LIB_FILES='$(VIEWS_LIBS_ff)' \
-		ECO_DATABASE=$(abspath $(FINAL_DATABASE)) ECO_SPEF=$(abspath $(VIEWS_DIR))/martos_tlb_ff.spef >$(ECO_REPORT_DIR)/paths_ff.txt
-	ECO_DATABASE=$(FINAL_DATABASE) ECO_PICTURES=$(ECO_REPORT_DIR) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/eco_pictures.tcl
 
 # every check runs, and any failure fails the target
 views_failed = { status=1; echo "FAIL $(1) ended with a failure or an error" >>$(VIEWS_DIR)/readback.txt; }

@@ -208,32 +208,14 @@ Sign-off computes the drop with the workload run of the testbench and the macro 
 Engineering change order
 ------------------------
 
-Release 1.1 is made in the layout of release 1.0, not by a new placement and route. ``make start`` unpacks the files of the release 1.0 commit (e56c40f) into ``build/release-1.0/src`` and builds them there with their own flow at 8 threads, the count release 1.0 was routed at, because detailed routing repeats exactly only at a fixed count. The build stops with a message if the clone does not hold that commit (a shallow clone, for example), and ``git fetch --unshallow`` then provides it. The start is built once and kept in the build folder, and every later stage starts from its ``6_final.odb``.
+Release 1.1 was made in the routed layout of release 1.0 by an engineering change order, and release 1.2 by a new run of the flow from its RTL. The scripts of release 1.1's change stay in the tree, outside the build, and run from the Makefile of commit 58129cd: ``make start`` rebuilds release 1.0 from its commit, ``make eco-probe`` and ``scripts/eco_points.py`` find the points of the change in that layout, ``flow/eco_change.tcl`` and ``flow/eco_fill.tcl`` place and route the change with every start cell locked, and ``make eco-report`` draws it. runs/release_1_1.rst records that change.
 
-No tool computes a functional patch, so the change is written in points of the start design. ``make eco-probe`` synthesizes the release 1.0 RTL again with the points kept by name (``purge`` at the top level, and ``config_write``, ``check_enable`` and ``hold_data`` in ``apb_slave``), through the same synthesis script. ``scripts/eco_points.py`` then simulates the probe netlist and the start layout's netlist with the same 16,384 random values on every register output, macro output and input (``scan_en`` and ``test_mode`` at 0), and takes as a point every net whose signature equals the point's or its complement, keeping the roots (nets not driven by another match of the same polarity through a buffer). Register points are taken only at the register's output or at an inverter of it. A point that no net matches, or that is 1 (or 0) in fewer than 16 patterns, stops the stage. The match is only a search. The proof is sign-off's equivalence check of the final netlist against the synthesis of the changed RTL.
-
-The RTL change ORs one term into the micro-TLB purge: ``config_write & hold_data[0] & ~check_enable``. Synthesis built ``purge`` twice, once in each polarity, so ``flow/eco_change.tcl`` gives each root a new gate that keeps the root's net and loads and takes the old driver as one input. A root of the true polarity gets an AO31 (the term ORed in) and a root of the inverted polarity an OA31 (the complement ANDed in). Where the layout has a point only in the other polarity, an inverter is added.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Function
-   * - ``eco_purge_or_0`` (AO31x2)
-     - purge, from the old root and ``config_write``, ``hold_data[0]``, ``~check_enable``
-   * - ``eco_purge_and_0`` (OA31x2)
-     - the inverted purge, from the old root and ``~config_write``, ``~hold_data[0]``, ``check_enable``
-   * - ``eco_u_apb_config_write_true_inv`` (INVx1)
-     - ``config_write``, which the layout has only inverted
-   * - ``eco_u_apb_check_enable_true_inv`` (INVx1)
-     - ``check_enable``, whose register has only QN
-
-Each gate is placed at the mean of its loads and each inverter beside its gate. The fill cells are taken out, every start cell is locked, and detailed placement legalizes only the new cells, which on the release 1.0 layout then lie at most 3.7 um from their targets. The script stops if any start cell moved. The nets whose pins changed lose their wires, and so do the signal nets of every start cell within 1 um beside or one row above or below a new cell. Global routing is repeated incrementally for these and the new nets, and detailed routing then runs on the whole block, which keeps the other wires unless a new cell's pins meet them. The neighbours' nets are routed again because the router rips up wires that meet a new cell and has access points only for the pins of the nets it was asked to route: without them the first trial on the release 1.0 layout stopped in its third iteration at a scan input 8 um from a spare cluster that had no access point (DRT-1231). Should that still happen, the stage reads the pin from its log, routes that cell's nets again as well and continues, up to four times. The fill cells are put back in their places wherever the new cells left room, and new fill cells (``ECO_FILLER_*``) close the remaining gaps. Finishing is that of the flow, with the same threshold-swap repair of the routed database (``flow/final_eco.tcl``) before the final database and GDS are written.
+No tool computes a functional patch, so such a change is written in points of the start design. The start RTL is synthesized again with the points kept by name, and ``scripts/eco_points.py`` simulates that netlist and the layout's netlist with the same 16,384 random values on every register output, macro output and input (``scan_en`` and ``test_mode`` at 0). Every net whose signature equals a point's, or its complement, is a match, and the roots of the matches are taken. The match is only a search, and the proof is sign-off's equivalence check of the final netlist against the synthesis of the changed RTL. Each new gate is placed at the mean of its loads, and detailed placement legalizes only the new cells. The nets whose pins changed, and the signal nets of the start cells beside a new cell, are routed again, because the router has access points only for the pins of the nets that it is asked to route (DRT-1231).
 
 Spare cells
 -----------
 
-The same change adds spare cells for later metal-only fixes, in 21 clusters. The clusters start on a grid of 9 by 3 over the core, each moved onto the nearest logic cell and dropped if none lies within 12 um, and a further cluster goes to the logic cell farthest from any cluster until every logic cell lies within 24 um of one. On the release 1.0 layout the grid alone reaches every logic cell within 21.6 um. Each cluster holds the cells below, in LVT, named ``spare_NN_KIND_N`` (``spare_07_nand2_2``, for example).
+The flow adds spare cells for later metal-only fixes after detailed placement (``flow/spares.tcl``, with the mix and the clusters of ``flow/eco_spares.tcl``), so that the clock tree, the repairs and the router see them. Every other cell is locked while the spares are legalized. The clusters start on a grid of 9 by 3 over the core, each moved onto the nearest logic cell and dropped if none lies within 12 um, and a further cluster goes to the logic cell farthest from any cluster until every logic cell lies within 24 um of one. In release 1.2 the grid alone gives 21 clusters and reaches every logic cell within 21.0 um. Each cluster holds the cells below, in LVT, named ``spare_NN_KIND_N`` (``spare_07_nand2_2``, for example).
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +241,9 @@ The same change adds spare cells for later metal-only fixes, in 21 clusters. The
 
 That is 24 spares a cluster and 504 in all, about 1.1% of the block's cells. The kit has no two-input multiplexer, so an AO22 with a spare inverter on its select makes one. Every input of a spare is tied low by one of the cluster's three tie cells (``spare_NN_tie_N``, 20 inputs each), and every output is left open. The spare flops' clock, data, scan-enable and scan-in pins are tied low as well, so they are off the clock tree and off the scan chains.
 
-.. image:: ../runs/release_1_1_spares.png
+.. image:: ../runs/release_1_2_spares.png
 
-The map shows the 21 clusters of spare cells of release 1.1 highlighted over the placement (``flow/eco_pictures.tcl``, from the final database of the run in runs/release_1_1.rst).
+The map shows the 21 clusters of spare cells of release 1.2 highlighted over the placement (``flow/eco_pictures.tcl``, from the final database of the run in runs/release_1_2.rst).
 
 A metal-only fix uses a spare of the nearest cluster. Its input pins are taken off the tie net and joined to the signals of the fix, its output is joined to the loads, and the nets touched are routed again. A spare flop gets its clock from the nearest leaf net of the clock tree of its domain, which adds one sink to that leaf, and the skew and hold of the new register must be judged at sign-off. Its SE pin goes to ``scan_en`` and its SI to the QN of the flop before it in a chain, with its own QN to the next flop's SI as well as to its loads. The project's scan checks (``scripts/scan_shift`` and ``make check-floorplan``) accept off the chains only a flop named as a spare whose D, SI, SE and CLK pins are all on tie-low nets and whose QN is open, so a spare flop in use that is left out of a chain fails them. A spare tie cell gives a new constant. The unused cells stay tied, and the spare cells that are used keep their names, so the next change record shows them.
 
@@ -315,7 +297,7 @@ Flow
    * - ``make floorplan``
      - scan swap, core, macros, taps and grid
    * - ``make place``
-     - pins, global placement, scan stitching, repair and detailed placement, then ``flow/check_place.tcl``
+     - pins, global placement, scan stitching, repair and detailed placement, spare cells, then ``flow/check_place.tcl``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the placed database and ``flow/config.mk``
    * - ``make model``
@@ -325,7 +307,7 @@ Flow
    * - ``make route``
      - global route with repair, then detailed route
    * - ``make final``
-     - fill, final report and GDS (``6_final.odb``, ``6_final.gds``, ``6_final.v``)
+     - fill, threshold-swap repair of the routed database (``flow/final_rc.tcl`` and ``flow/final_eco.tcl``), final report and GDS (``6_final.odb``, ``6_final.gds``, ``6_final.v``)
    * - ``make signoff``
      - ``signoff run`` on ``signoff/martos_tlb.toml``, then ``make own-checks-final``
    * - ``make own-checks-final``

@@ -42,7 +42,7 @@ export CAP_MARGIN = 15
 export PLACE_DENSITY = 0.62
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

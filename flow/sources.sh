@@ -43,7 +43,7 @@ stage synth '1_*' $configs
 hooks=
 [ "$config" = flow/config.mk ] || hooks=$(grep -o "$(dirname "$config")/[A-Za-z0-9_]*\.tcl" "$config" | sort -u)
 stage floorplan '2_*' flow/scan_flops.tcl flow/floorplan_post.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $hooks
-stage place '3_*' flow/pins.tcl flow/scan_chains.tcl flow/supplies.tcl
+stage place '3_*' flow/pins.tcl flow/scan_chains.tcl flow/spares.tcl flow/eco_spares.tcl flow/supplies.tcl
 stage cts '4_*' flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
 stage route '5_*' flow/route.mk
 stage final '6_*' flow/final_rc.tcl flow/final_eco.tcl

@@ -74,7 +74,7 @@ The test command, which CI runs:
 
 It runs, as five parallel jobs: `signoff run signoff/martos_tlb.toml --only lock,design,bench,mutants,coverage`; the same for the 1066 MHz grade's configuration; `make formal` (the SymbiYosys proofs that the one surviving control mutant is equivalent and that the APB crossing's held data is stable when `clk` reads it); and, for each grade, the flow through placement (`make place` and `make place-1066`, which fail on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply) followed by the project's floorplan and scan check, `signoff run --early` on the placed database, and the project's own checks (four-state reset check, ready edges after a reset in functional and test mode, SLVT share, scan shift through every chain).
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make cts`, `make route` (the flow of the current RTL, which CI runs through placement), `make start` (release 1.0 rebuilt from its commit in `build/release-1.0/src`), `make eco-probe` (release 1.0's RTL synthesized again with the points of the change kept), `make final` (the engineering change on release 1.0's layout, then the flow's finishing, threshold-swap repair and GDS), `make signoff` (every stage from a clean checkout to GDS, then the whole sign-off and the own checks on the final database; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make eco-report` (paths through the change at SS and FF and pictures of it, after `make views`), `make release` (`signoff run --release` with the release bars, on the database of `make signoff` and the views of `make views`, into a folder of its own), `make views` (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes, GDS and the sensor's views in build/views, each then read back by `make views-readback`), `make ir-study` (static drop of a placed or routed database at the bump pads, with drop maps by layer), `make bump-sources` (the feed points of the sign-off configuration, from the floorplan), and `make model` (the protocol model check, outside CI). For the 1066 MHz grade, `make synth-1066`, `make place-1066` and the other targets with `-1066` run the same rules in build/flow_1066. `make timing-classes` (and `-1066`) sorts every setup endpoint under a slack limit into the classes of the grade's closure, `make place-repair-1066` repairs the placed database in functional mode, and `make pin-def` writes the start of the grade's frozen check. Results go to `build/`, which may be a link to a folder kept elsewhere.
+Other targets: `make synth`, `make floorplan`, `make place` (with the spare cells added after detailed placement), `make cts`, `make route`, `make final` (the flow's finishing, with the threshold-swap repair of the routed database, and GDS), `make signoff` (every stage from a clean checkout to GDS, then the whole sign-off and the own checks on the final database; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv), `make release` (`signoff run --release` with the release bars, on the database of `make signoff` and the views of `make views`, into a folder of its own), `make views` (abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of both modes, GDS and the sensor's views in build/views, each then read back by `make views-readback`), `make ir-study` (static drop of a placed or routed database at the bump pads, with drop maps by layer), `make bump-sources` (the feed points of the sign-off configuration, from the floorplan), and `make model` (the protocol model check, outside CI). For the 1066 MHz grade, `make synth-1066`, `make place-1066` and the other targets with `-1066` run the same rules in build/flow_1066. `make timing-classes` (and `-1066`) sorts every setup endpoint under a slack limit into the classes of the grade's closure, `make place-repair-1066` repairs the placed database in functional mode, and `make pin-def` writes the start of the grade's frozen check. Results go to `build/`, which may be a link to a folder kept elsewhere.
 
 Tools the project needs:
 
@@ -94,8 +94,8 @@ Tools the project needs:
 | `tb/` | reference model and self-checking testbench |
 | `model/` | Murphi models of the invalidation, sync and refill protocol |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC; `grade_1066/` the same for the 1066 MHz grade |
-| `flow/` | ORFS configuration, the floorplan, pin, grid, scan and clock scripts, and the engineering change (`eco_*`); `grade_1066/` the 1066 MHz grade's settings |
-| `scripts/` | the project's own checks, and `eco_points.py`, which finds the points of a change in a layout |
+| `flow/` | ORFS configuration, the floorplan, pin, grid, scan, spare-cell and clock scripts; `grade_1066/` the 1066 MHz grade's settings; the scripts of release 1.1's engineering change (`eco_change.tcl`, `eco_fill.tcl`, `eco_paths.tcl`, `eco_pictures.tcl`, `eco_probe.py`, `start_tree.sh`), which are outside the build and run from the Makefile of commit 58129cd |
+| `scripts/` | the project's own checks, and `eco_points.py`, which finds the points of a change in a layout (release 1.1's change, run from the Makefile of commit 58129cd) |
 | `signoff/` | sign-off configurations of both grades, the parts they share, locked limits, pending items, and the 933 MHz block's die and pins for the grade's frozen check |
 | `doc/` | specification (`plan.rst`), interface, floorplan, design review |
 | `runs/` | run table, run records, layout pictures |
