@@ -1,7 +1,7 @@
 Timing and IR summary
 =====================
 
-Every figure below is release 1.1's and comes from one run: ``make signoff SIGNOFF_FLAGS=--record`` at commit 9fb306e, the sign-off of the engineering change on the layout of release 1.0 (runs/release_1_1.rst). Its verdict was SIGNOFF PASS with 30 checks passed (not applicable: antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the final database. The release run (``make release``, ``signoff run --release`` on the same database) gave SIGNOFF PASS with 31 checks passed (not applicable: antenna, rebuilt, levels) at commit 2e59cf3. A second ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit e1d3036 gave the same verdict and figures. runs/release_1_1.rst compares each figure with release 1.0's, whose closing run is runs/closing_pass.rst. The block is signed off only as far as SIGNOFF PASS and those checks cover, and doc/integration.rst, Not checked, lists what they leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates; the drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
+Every figure below is release 1.2's, a new run of the flow from the RTL of release 1.2, in which placement, clock tree and routing are all new. They come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9612efe on the final database of that run (runs/release_1_2.rst). Its verdict was SIGNOFF FAIL with 27 checks passed (not applicable: frozen, antenna, rebuilt, levels, record) and two failed: hold at FF in both modes (-3.8 ps on one endpoint) and the clock pin slew at TT (74.8 ps on 15 pins), both listed in signoff/pending. The project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on that database. Release 1.2 is therefore not signed off. Release 1.1's figures, where they are compared below, come from its own recorded sign-off. "Martos-TLB integration notes", Not checked, lists what the checks leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates. The drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
 
 Setup and hold
 --------------
@@ -15,37 +15,37 @@ Setup and hold
      - Hold
      - Worst hold path
    * - func, SS
-     - +8.7
-     - ``u_arbiter.sa_address[9]`` to the address of the 32x46 SRAM (``addr_in[2]``)
-     - +14.2
-     - ``u_if_port.g_slot[2].data[32]`` to ``u_if_port.g_slot[5].data[38]`` (SI)
+     - +5.2
+     - ``u_ls0_port.lookup_ea[15]`` to ``u_ls0_port.g_slot[4].data[4]``
+     - +15.1
+     - ``u_if_port.g_slot[1].data[33]`` to ``u_if_port.g_slot[3].data[16]`` (SI)
    * - func, TT
-     - +161.1
-     - ``u_core_reset_sync.second_stage`` to ``fab_ready``
-     - +9.7
-     - as at SS
+     - +208.2
+     - ``fab_valid`` to ``u_invalidate.u_fabric_gate.u_icg`` (ENA)
+     - +4.9
+     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
    * - func, FF
-     - +241.6
-     - as at TT
-     - +3.6
-     - ``scan_in[0]`` to ``u_imicro.g_entry[2].rpn[19]`` (SI)
+     - +288.1
+     - ``fab_valid`` to ``u_invalidate.u_fabric_gate.u_icg`` (ENA)
+     - -3.8
+     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
    * - shift, SS
-     - +39.3
-     - ``u_apb.hold_index[1]`` to ``u_dmicro.entry_valid[1]``, through the change, under the 1071.8 ps bound of the APB crossing
-     - +14.2
-     - as in func
+     - +48.5
+     - ``u_apb.hold_index[0]`` to ``u_dmicro.entry_valid[4]``
+     - +15.1
+     - ``u_if_port.g_slot[1].data[33]`` to ``u_if_port.g_slot[3].data[16]`` (SI)
    * - shift, TT
-     - +350.7
-     - as at SS
-     - +9.7
-     - as in func
+     - +370.8
+     - ``u_apb.hold_index[0]`` to ``u_dmicro.entry_valid[4]``
+     - +4.9
+     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
    * - shift, FF
-     - +511.5
-     - as at SS
-     - +3.6
-     - as in func
+     - +544.0
+     - ``u_apb.hold_index[0]`` to ``u_ls1_port.fence_busy``
+     - -3.8
+     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
 
-Into registers, the worst setup at TT and FF is from ``fab_valid`` to the fabric port's clock-gate enable (+188.3 and +273.2 ps). Output setup from the block's registers to its ports has 17.0 ps or more at SS (``ls1_req_ready``, launched by the core reset synchronizer), and recovery of the reset synchronizers 508.8 ps. The worst paths through the gates of the change keep +39.3 ps (``pclk`` to ``clk``) and +32.9 ps (``clk`` to ``clk``) at SS, and +96.5 ps of hold at FF (runs/release_1_1.rst, Paths through the change). Release 1.0's final step swapped the threshold flavour of 38 cells on the routed database (18 to LVT, 20 to SLVT), and those cells are kept. The same step after the change found no setup endpoint under its target and one hold endpoint under its 3 ps target that no swap could help, and swapped no cell.
+Output setup from the block's registers to its ports has +119.7 ps or more at SS (``u_if_port.parity_exception`` to ``exc_parity``), and recovery of the reset synchronizers 608.7 ps. The flow's final step swapped the threshold flavour of 88 cells on the routed database, 87 of them in three rounds of timing repair and one a driver of a net over the slew limit, and it left one hold endpoint under its 3 ps target. That one endpoint is the hold miss at FF in the table above. The closing change of ``make closing`` (a hold buffer in front of it, and two clock leaf buffers moved to the centre of their sinks) has not yet been carried to a sign-off.
 
 Ports
 -----
@@ -62,26 +62,24 @@ Each budget is counted from the mean clock arrival at the port registers. The sl
      - Hold FF
    * - ``if_*``, ``ls0_*``, ``ls1_*``
      - 375 ps
-     - +17.0
-     - +37.2
-     - +13.6
+     - +98.0
+     - +23.4
+     - +7.8
    * - ``cmd_*``, ``exc_*``
      - 480 ps
-     - +135.7
-     - +44.4
-     - +14.3
+     - +119.7
+     - +51.9
+     - +8.8
    * - ``fab_*``
      - 535 ps
-     - +18.5
-     - +23.5
-     - +11.2
+     - +75.2
+     - +31.1
+     - +8.6
    * - ``apb_*``, ``sensor_alarm``
      - 5 ns
-     - +4335.0
-     - +41.3
-     - +10.2
-
-The worst setup at the translation, instruction and fabric ports is on a ready output (``ls1_req_ready``, ``cmd_ready`` and ``fab_ready``), launched by the core reset synchronizer.
+     - +4307.6
+     - +34.3
+     - +8.8
 
 Clock tree
 ----------
@@ -94,19 +92,19 @@ Clock tree
      - TT
      - FF
    * - mean arrival of ``clk`` at its port registers
-     - 358.0 ps
-     - 268.4 ps
-     - 218.5 ps
+     - 384.5 ps
+     - 288.1 ps
+     - 234.2 ps
    * - worst port register from that mean (limit 53.6 ps)
-     - 18.8 ps
-     - 19.9 ps
-     - 20.9 ps
+     - 37.8 ps
+     - 31.2 ps
+     - 28.1 ps
    * - mean arrival of ``pclk`` at its port registers
-     - 175.8 ps
-     - 135.9 ps
-     - 113.8 ps
+     - 179.4 ps
+     - 138.6 ps
+     - 116.3 ps
 
-The clock tree is release 1.0's, unchanged. The widest spread of ``clk`` arrivals over all registers is 59.0 ps, and the worst clock pin slew at TT is 49.3 ps (limit 60 ps) on 7,196 clock pins. The 42 spare flops have their clock pins tied low and are not on the tree. The worst port register is ``u_ls1_port.rsp_rpn[23]`` at every corner. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them; the set-associative and variable-size read paths close with that delay in the setup figures above.
+The clock tree was built anew in this run. The widest spread of ``clk`` arrivals over all registers is 69.1 ps, and the worst clock pin slew at TT is 74.8 ps against the limit of 60 ps, on 15 of 7,194 clock pins: 10 behind the ``stage_clk`` leaf buffer of ``u_variable_size``, which sits at the west end of its sinks, and 5 at up to 60.5 ps behind a ``pclk`` leaf buffer. The 42 spare flops have their clock pins tied low and are not on the tree. The worst port register is ``u_ls1_port.lookup_valid``. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them. The set-associative and variable-size read paths close with that delay in the setup figures above.
 
 Sensor interface
 ----------------
@@ -120,19 +118,19 @@ The sensor's ``start`` and ``trim`` inputs carry their 150 ps setup and 30 ps ho
      - SS
      - FF
    * - setup into ``start`` and ``trim``
-     - +9,653
-     - +9,734
+     - +9548.0
+     - +9687.2
    * - hold into ``start`` and ``trim``
-     - +61.2
-     - +12.6
+     - +51.2
+     - +9.2
    * - codes into the APB registers, setup
-     - +9,413
-     - +9,475
+     - +9054.9
+     - +9298.3
 
 Static drop
 -----------
 
-The drop is taken at the workload's power (74.1 mW at TT, 68.8 mW of it in the macros as sign-off loads them) with the bump model of doc/floorplan.rst, Supply bumps and static drop.
+The drop is taken at the workload's power (74.1 mW at TT, 68.8 mW of it in the macros as sign-off loads them) with the bump model of doc/floorplan.rst, Supply bumps and static drop. Power and drop are within 0.1 mW and 0.001 points of release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +140,7 @@ The drop is taken at the workload's power (74.1 mW at TT, 68.8 mW of it in the m
      - Where
      - Limit
    * - VDD
-     - 0.870% (6.09 mV)
+     - 0.871% (6.09 mV)
      - bank 1, way 1, lower SRAM row
      - 2%
    * - VSS
@@ -158,7 +156,7 @@ The drop is taken at the workload's power (74.1 mW at TT, 68.8 mW of it in the m
 
 .. image:: ../runs/ir_vss.png
 
-The maps show the drop at every cell and macro pin, from blue (none) to red (14 mV, the 2% limit); grey has no pin. The drop at the sensor pins is read by ``scripts/sensor_ir`` from sign-off's voltage file.
+The maps show the drop of release 1.1 at every cell and macro pin, from blue (none) to red (14 mV, the 2% limit), and have not been drawn again for release 1.2. Grey has no pin. The drop at the sensor pins is read by ``scripts/sensor_ir`` from sign-off's voltage file.
 
 Power, size and utilization
 ---------------------------
@@ -169,18 +167,18 @@ Power, size and utilization
    * - Figure
      - Value
    * - power at the workload, TT
-     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 2.9)
+     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 3.0)
    * - cells without fill, tap and decap
-     - 46,671 (release 1.0's 46,100, the 4 gates of the change, 504 spare cells and 63 tie cells), with 7,196 clocked registers
-   * - cells synthesized from the RTL of release 1.1
-     - 38,933
+     - 46,838 (504 spare cells and 63 tie cells among them), with 7,194 clocked registers
+   * - cells synthesized from the RTL of release 1.2
+     - 38,837
    * - SLVT share
-     - 11.3% (5,285 cells), limit 35%
+     - 11.8% (5,526 of 46,838 cells), limit 35%
    * - standard cell area
-     - 6,891.7 um2
+     - 6,911 um2
    * - utilization of the core
-     - 55.8%
+     - 55.9%
    * - die
      - 308.605 by 80.391 um, 24,809 um2 (goal at most 24,810)
    * - signal wire
-     - 462,740 um, 559,225 vias, no wire above M7
+     - 464,063 um, 560,273 vias, no wire above M7

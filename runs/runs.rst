@@ -193,3 +193,25 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - 38,950 synthesized, 39,953 placed, 48,659 after the tree
      - 11,244 synthesized, with macros
      - :doc:`grade_1066_placement`
+   * - release 1.2, new run
+     - RTL of 69719d1 (parity inject taken at the decode), 24 entries, spare cells added at placement
+     - GDS at 9612efe; ``make signoff`` there SIGNOFF FAIL (27 checks passed; slack and clocks failed)
+     - +5.2 at sign-off (SS)
+     - 0 at sign-off
+     - -3.8 at FF, +15.1 at SS (sign-off)
+     - 0
+     - 0; sign-off routing, DRC and LVS passed
+     - 38,855 synthesized, 46,838 placed in sign-off's count
+     - 6,911 without macros (sign-off figure)
+     - :doc:`release_1_2`
+   * - release 1.2, closing change
+     - as above
+     - detailed routing of the change, not finished (1,107 violations after the first pass, 986 after the second)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - :doc:`release_1_2`
