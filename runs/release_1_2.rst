@@ -65,7 +65,7 @@ On the final database of the run at 9612efe, ``make closing`` at commit 0d66243 
    [INFO FLW-0943] clkbuf_3_1__f_pclk_regs moved from 181.0 49.7 to 157.4 34.3 um, the centre of 16 sinks
    [INFO FLW-0944] 1 cells added, 2 moved, 6 nets routed again
 
-Detailed routing of the change did not stay local. Its first pass went over the whole block and left 1,107 violations, the second 986, and the third had not ended when this record was written, about an hour after the change started, so the change has no result and no sign-off yet. The first two tries of the stage stopped before any edit, because the hold pin was named in a form that did not match the database (the database escapes the brackets of register names).
+Detailed routing of the change did not stay local. Its first pass went over the whole block and left 1,107 violations, the second 986, and the run was stopped in its third pass, 52 minutes after the change started, to free the machine for CI, so the change has no result and no sign-off yet. The first two tries of the stage stopped before any edit, because the hold pin was named in a form that did not match the database (the database escapes the brackets of register names).
 
 Pin map
 -------

@@ -10,7 +10,7 @@ The routed block of release 1.2 (signal routing; supply mesh and fill hidden): t
 
 ## Status
 
-**Release 1.2 is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9612efe, on the final database of the new run, gave SIGNOFF FAIL with 27 checks passed (not applicable: frozen, antenna, rebuilt, levels, record) and two failed, which stand in signoff/pending: hold at FF in both modes, -3.8 ps on one scan input path (`scan_in[0]` to `u_imicro.victim[5]` SI), and the clock pin slew at TT, 74.8 ps against 60 ps on 15 of 7,194 pins behind two leaf buffers that sit off the centre of their sinks. Every other check passed, equivalence, gate simulation, DRC, LVS, drop and the planted faults among them, and every own check passed on that database. The scripted closing change (`make closing`, `flow/eco_closing.tcl`) puts a hold buffer in front of that pin and moves the two leaf buffers to the centre of their sinks. Its detailed routing had not finished when this was written, so its result and a sign-off of it are still to come (runs/release_1_2.rst). `make views` wrote and read back every view of the 9612efe database (28 checks passed), in a folder of its own. The figures below come from the recorded sign-off (runs/signoff.csv).
+**Release 1.2 is not signed off.** `make signoff SIGNOFF_FLAGS=--record` at commit 9612efe, on the final database of the new run, gave SIGNOFF FAIL with 27 checks passed (not applicable: frozen, antenna, rebuilt, levels, record) and two failed, which stand in signoff/pending: hold at FF in both modes, -3.8 ps on one scan input path (`scan_in[0]` to `u_imicro.victim[5]` SI), and the clock pin slew at TT, 74.8 ps against 60 ps on 15 of 7,194 pins behind two leaf buffers that sit off the centre of their sinks. Every other check passed, equivalence, gate simulation, DRC, LVS, drop and the planted faults among them, and every own check passed on that database. The scripted closing change (`make closing`, `flow/eco_closing.tcl`) puts a hold buffer in front of that pin and moves the two leaf buffers to the centre of their sinks. Its detailed routing went over the whole block and was stopped in its third pass, so its result and a sign-off of it are still to come (runs/release_1_2.rst). `make views` wrote and read back every view of the 9612efe database (28 checks passed), in a folder of its own. The figures below come from the recorded sign-off (runs/signoff.csv).
 
 Release 1.2's pins lie on the same edges and in the same spans as release 1.1's, but the pin script orders them by the placement, so 224 of the 487 ports moved, by up to 62 um (doc/integration.rst, Release 1.2). Release 1.1 remains the signed-off release (SIGNOFF PASS at commit 9fb306e) until release 1.2 is signed off.
 
@@ -59,7 +59,7 @@ At placement (runs/grade_1066_placement.rst), with 24 entries and the setup repa
 
 signoff/pending lists the two misses of release 1.2 (hold at FF and clock pin slew at TT, each in both modes). These points are known and not closed:
 
-- Release 1.2 is not signed off. `make closing` was written for its two misses, and its detailed routing had not finished when this was written, so whether it mends them, and what it does to the timing around the moved clock buffers, is not known.
+- Release 1.2 is not signed off. `make closing` was written for its two misses, and its detailed routing was stopped in its third pass, so whether it mends them, and what it does to the timing around the moved clock buffers, is not known.
 - The pin map moved: 224 of the 487 ports of release 1.2 lie elsewhere in their spans than in release 1.1, because `flow/pins.tcl` orders the pins by the placement. A later run should place the pins from a committed pin map. The 1066 MHz grade's frozen check starts from release 1.1's pins (signoff/martos_tlb_933_pins.def), so it would fail against a grade built with the pins of release 1.2.
 - Sign-off's equivalence check compares the netlists with `scan_en` and `test_mode` low only, and its RTL check rests 3 of 23,992 compare points on 20,000 random cycles rather than a proof.
 - The SRAM views are typical-only, with a 10% derate at SS and FF, so every path through an SRAM and the drop and power figures are estimates. Sign-off adds the specified sensor power to the sensor's Liberty power, so the sensor's 2.1 mW may be counted twice in the 74.1 mW.
