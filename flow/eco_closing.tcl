@@ -103,17 +103,11 @@ detailed_placement -max_displacement {20 5}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
-  }
-}
 check_placement -verbose
 global_connect
 
 # the touched nets lose their wires and are routed again
 foreach net $touched_nets {
-  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }

@@ -7,7 +7,8 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::so::spef] 1]
 read_spef $::so::spef
 sta::set_path_divider /
 set ::clock_tree_built 1
-cd /work/main
+# the constraints source their neighbours by paths from the project's root
+cd [file dirname [file dirname [file normalize [info script]]]]
 foreach f $::so::sdc { read_sdc $f }
 proc worst {kind args} {
   set paths [find_timing_paths -path_delay $kind {*}$args -group_path_count 1]
