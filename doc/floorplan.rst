@@ -66,7 +66,7 @@ Row pieces narrower than 5.4 um are dropped, because their rails could miss ever
 Pins
 ----
 
-Pins of the north and south edges are on M5 and those of the short edges on M4. Each interface is confined to a span of its edge and the pin placer orders the pins within it.
+Pins of the north and south edges are on M5 and those of the short edges on M4. Each interface keeps to a span of its edge, as the table below gives. Every signal pin stands where the block's committed pin map puts it (``signoff/martos_tlb_933_pins.def``, written by ``make pin-def`` from release 1.1's final database): ``flow/pins.tcl`` places and fixes each pin from the map at the floorplan, and fails on a port that the map lacks, a map pin that the design lacks or an entry that it cannot read. The flow's own pin placement then has nothing to place, so a new run keeps the pins of the release before it.
 
 .. list-table::
    :header-rows: 1
@@ -176,14 +176,14 @@ The 17 SRAM clock pins are taken off ``clk`` before the tree is built (``flow/ct
 
 The tree builder does not balance the gated branches against the register tree. In the first run the gated flops were clocked up to about 150 ps before the register tree flops at the slow corner (see :doc:`../runs/global_route`), and this has still to be closed.
 
-The tree step does not repair timing itself (``SKIP_CTS_REPAIR_TIMING``). Its hook marks the tree as built and reads the flow constraints again, so that the port delays are taken from the register nearest the mean clock arrival at every corner. It then repairs setup and hold at the slow and the fast corner, with a hold margin of 10 ps over the 8 ps hold uncertainty, and legalizes the result. The SRAMs use their typical view at both corners, and the sensor its SS and FF views. Because the fakeram views are typical only, every figure that involves an SRAM pin is an estimate.
+The tree step does not repair timing itself (``SKIP_CTS_REPAIR_TIMING``). Its hook marks the tree as built and reads the flow constraints again, so that the port delays are taken from the register nearest the mean clock arrival at every corner. Before that, each leaf buffer of the tree with two sinks or more that stands more than 10 um from the centre of its sinks is moved there, because a leaf buffer at one end of its sinks drives the far ones over a long wire: in one run a ``stage_clk`` leaf at the west end of its sinks and a ``pclk`` leaf 28 um from their centre broke the clock pin slew limit at TT (runs/release_1_2.rst). It then repairs setup and hold at the slow and the fast corner, with a hold margin of 10 ps over the 8 ps hold uncertainty, and legalizes the result. The SRAMs use their typical view at both corners, and the sensor its SS and FF views. Because the fakeram views are typical only, every figure that involves an SRAM pin is an estimate.
 
 Sign-off holds ``scan_en`` constant in both modes, so after the tree the flow repairs only its hold. Its setup budget from the mean arrival cannot be met at the clock gates, whose clock pins are early in the tree, nor under the crossing bound at the ``pclk`` flops (see :doc:`../runs/cts_scan_enable`).
 
 Routing and finishing
 ---------------------
 
-Repair before routing aims 20 ps past zero for setup and 15% inside the slew and capacitance limits, because detailed routing cost the first pass 33 ps of setup and pushed scan-enable pins over the slew limit. Global routing uses M2 to M7 with the platform's layer adjustments, and repairs slew, capacitance and timing with global-route parasitics at both corners. Detailed routing uses M1 to M7 for pin access and signals. M8 and M9 carry only the supply mesh. The kit has no antenna rules, so no antenna repair is run. Filler and decap cells fill every row before the GDS is written. The final report gets the M8 and M9 resistance of the extraction rules (8.4e-3 and 8.9e-3 ohm per square), because the platform leaves them at zero and the drop analysis then stops. The same hook then repairs the routed database by threshold-voltage swaps alone (``flow/final_eco.tcl``): it extracts the routed nets, reads the SPEF at both corners and the functional constraints, and gives faster flavours to cells on setup paths under +5 ps, slower ones on hold paths under +3 ps, and faster ones to drivers of nets over the slew limit, each only where the other check keeps its margin. A flavour swap keeps the cell's layout, so no wire moves, and the final database, DEF and GDS are written after it.
+Repair before routing aims 20 ps past zero for setup and 15% inside the slew and capacitance limits, because detailed routing cost the first pass 33 ps of setup and pushed scan-enable pins over the slew limit. Global routing uses M2 to M7 with the platform's layer adjustments, and repairs slew, capacitance and timing with global-route parasitics at both corners, with a hold margin of 15 ps (``flow/grt_pre.tcl``), since detailed routing took 10.5 ps from one input path that global routing had left at 10 ps. Detailed routing uses M1 to M7 for pin access and signals. M8 and M9 carry only the supply mesh. The kit has no antenna rules, so no antenna repair is run. Filler and decap cells fill every row before the GDS is written. The final report gets the M8 and M9 resistance of the extraction rules (8.4e-3 and 8.9e-3 ohm per square), because the platform leaves them at zero and the drop analysis then stops. The same hook then repairs the routed database by threshold-voltage swaps alone (``flow/final_eco.tcl``): it extracts the routed nets, reads the SPEF at both corners and the functional constraints, and gives faster flavours to cells on setup paths under +5 ps, slower ones on hold paths under +3 ps, and faster ones to drivers of nets over the slew limit, each only where the other check keeps its margin. A flavour swap keeps the cell's layout, so no wire moves, and the final database, DEF and GDS are written after it.
 
 Supply bumps and static drop
 ----------------------------
@@ -295,15 +295,15 @@ Flow
    * - ``make synth``
      - Yosys through ORFS at the slow corner (``CORNER = WC``), slang front end, LVT, RVT and SLVT
    * - ``make floorplan``
-     - scan swap, core, macros, taps and grid
+     - scan swap, core, pins from the pin map, macros, taps and grid
    * - ``make place``
-     - pins, global placement, scan stitching, repair and detailed placement, spare cells, then ``flow/check_place.tcl``
+     - global placement, scan stitching, repair and detailed placement, spare cells, then ``flow/check_place.tcl``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl`` on the placed database and ``flow/config.mk``
    * - ``make model``
      - the Murphi models (``model/run.sh``)
    * - ``make cts``
-     - clock tree, SRAM clock pins, constraints read again, setup and hold repair at both corners
+     - clock tree, leaf buffers to the centre of their sinks, SRAM clock pins, constraints read again, setup and hold repair at both corners
    * - ``make route``
      - global route with repair, then detailed route
    * - ``make final``
@@ -315,7 +315,7 @@ Flow
    * - ``make own-checks-final``
      - ``scripts/xcheck`` on the final netlist, ``scripts/scan_shift``, ``scripts/vt_share`` and ``make check-floorplan`` on the final database, ``scripts/sensor_ir`` on the drop written by sign-off
 
-Every run uses 8 threads and writes under ``build/flow``. The RTL, design.json, constraints and sensor views are mirrored into ``build/flow/source`` and a file is copied only when its content differs, so its date moves only with its content. Each stage also keeps a hash of its own scripts and settings (``flow/config.mk`` for synthesis, ``flow/cts.mk`` for the clock tree, ``flow/route.mk`` for routing and finishing), and a stage whose hash changed loses its results, which the flow's own dates then carry into the later stages. Every stage writes its database, and a later run starts from the last one that is still valid.
+Every run uses 8 threads and writes under ``build/flow``. The RTL, design.json, constraints and sensor views are mirrored into ``build/flow/source`` and a file is copied only when its content differs, so its date moves only with its content. Each stage also keeps a hash of its own scripts and settings (``flow/config.mk`` for synthesis, the floorplan hooks with ``flow/pins.tcl`` and the pin map for the floorplan, ``flow/cts.mk`` for the clock tree, ``flow/route.mk`` and ``flow/grt_pre.tcl`` for routing), and a stage whose hash changed loses its results, which the flow's own dates then carry into the later stages. Every stage writes its database, and a later run starts from the last one that is still valid.
 
 ``flow/check_place.tcl`` stops ``make place`` with an error when the placed design has any of the following:
 
@@ -340,6 +340,6 @@ Every run uses 8 threads and writes under ``build/flow``. The RTL, design.json, 
    * - macros
      - each bank row holds four ways flush with the south edge or 2.16 um above the lower row, turned MY, R0, MY, R0 from west to east, with 8 +/- 0.5 um channels between facing pins and abutting backs, bank 0 west and bank 1 east of the keep-out
    * - pins
-     - every port on its interface's edge and span, on M2 to M7
+     - every port on its interface's edge and span, on M2 to M7, and every signal pin on the layer, at the place and with the shape that the committed pin map gives (an unread line of the map is a failure)
    * - scan
      - eight chains from ``scan_in[n]`` to ``scan_out[n]`` through buffers only, chains 0 to 6 on clk and 7 on pclk, every scan flop on exactly one chain, and no chain ending on a first synchronizer stage

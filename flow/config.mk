@@ -30,6 +30,8 @@ export DIE_AREA = 0 0 308.605 80.391
 export CORE_AREA = 2.16 2.16 306.396 78.03
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_post.tcl
+# the pins come from the committed pin map at the floorplan, as a footprint, so the flow's own pin placement is left out
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
@@ -40,7 +42,6 @@ export CAP_MARGIN = 15
 
 # placement
 export PLACE_DENSITY = 0.62
-export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 

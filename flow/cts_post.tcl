@@ -41,9 +41,55 @@ proc driver_location {net} {
   return ""
 }
 
+# A leaf buffer of the tree that stands off the centre of its sinks drives the far ones over a long wire: in one run, a
+# stage_clk leaf at the west end of its 11 sinks (a 50 um wire) and a pclk leaf 28 um from the centre of its 16 sinks gave
+# clock pin slews of 74.8 and 60.5 ps at TT against the sign-off limit of 60 ps. Each leaf buffer with two sinks or more and more than
+# leaf_offset_um from the centre of its sinks moves there, and is legalized with the repairs below.
+set leaf_offset_um 10
+set micron [$block getDbUnitsPerMicron]
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_clock_buffer $inst]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  set leaf 1
+  foreach sink [$net getITerms] {
+    if {[$sink getInst] eq $inst} continue
+    if {[is_clock_buffer [$sink getInst]]} {
+      set leaf 0
+      break
+    }
+    lassign [$sink getAvgXY] found x y
+    if {!$found} {
+      set box [[$sink getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+  }
+  if {!$leaf || $sinks < 2} continue
+  set box [$inst getBBox]
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  set buffer_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set buffer_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set offset [expr {hypot($buffer_x - $centre_x, $buffer_y - $centre_y) / $micron}]
+  if {$offset <= $leaf_offset_um} continue
+  $inst setLocation [expr {int($centre_x - [[$inst getMaster] getWidth] / 2)}] [expr {int($centre_y - [[$inst getMaster] getHeight] / 2)}]
+  $inst setPlacementStatus PLACED
+  incr leaves_moved
+  utl::info FLW 976 [format "leaf buffer %s moved %.1f um to the centre of its %d sinks" [$inst getName] $offset $sinks]
+}
+utl::info FLW 977 "$leaves_moved leaf buffers moved to the centre of their sinks"
+
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the register tree leaf whose buffer is nearest. Hung on the leaf directly, its 25 fF and the wire to it slowed every clock edge on that leaf past the slew limit.
 set sram_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-set micron [$block getDbUnitsPerMicron]
 set sram_index 0
 dict for {name root_name} $sram_clocks {
   set inst [$block findInst $name]

@@ -42,8 +42,8 @@ stage synth '1_*' $configs
 # the hooks that a grade's settings name count from the floorplan on
 hooks=
 [ "$config" = flow/config.mk ] || hooks=$(grep -o "$(dirname "$config")/[A-Za-z0-9_]*\.tcl" "$config" | sort -u)
-stage floorplan '2_*' flow/scan_flops.tcl flow/floorplan_post.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $hooks
-stage place '3_*' flow/pins.tcl flow/scan_chains.tcl flow/spares.tcl flow/eco_spares.tcl flow/supplies.tcl
+stage floorplan '2_*' flow/scan_flops.tcl flow/floorplan_post.tcl flow/pins.tcl signoff/martos_tlb_933_pins.def flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl $hooks
+stage place '3_*' flow/scan_chains.tcl flow/spares.tcl flow/eco_spares.tcl flow/supplies.tcl
 stage cts '4_*' flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl
-stage route '5_*' flow/route.mk
+stage route '5_*' flow/route.mk flow/grt_pre.tcl
 stage final '6_*' flow/final_rc.tcl flow/final_eco.tcl

@@ -279,6 +279,86 @@ if {!$misplaced} {
   pass "$checked ports on their interface's side"
 }
 
+# every signal pin exactly where the block's committed pin map puts it, on the same layer and with the same shape
+proc read_pin_map {path} {
+  set map {}
+  set stream [open $path]
+  set in_pins 0
+  set name ""
+  set number 0
+  while {[gets $stream line] >= 0} {
+    incr number
+    if {!$in_pins} {
+      set in_pins [regexp {^PINS \d+ ;$} $line]
+      continue
+    }
+    if {$line eq "END PINS"} {
+      close $stream
+      return $map
+    }
+    if {[regexp {^\s+- (\S+) \+ NET \S+ \+ (?:SPECIAL \+ )?DIRECTION \S+ \+ USE (\S+)$} $line -> pin use]} {
+      set name [expr {$use eq "SIGNAL" ? $pin : ""}]
+    } elseif {[regexp {^\s+\+ PORT$} $line]} {
+    } elseif {[regexp {^\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)$} $line -> layer x1 y1 x2 y2]} {
+      if {$name ne ""} {
+        dict set map $name shape [list $layer $x1 $y1 $x2 $y2]
+      }
+    } elseif {[regexp {^\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;$} $line -> x y]} {
+      if {$name ne ""} {
+        dict set map $name at [list $x $y]
+      }
+    } else {
+      close $stream
+      error "line $number of $path is not read: $line"
+    }
+  }
+  close $stream
+  error "$path has no complete PINS section"
+}
+set pin_map [file join [file dirname [file dirname [file normalize [info script]]]] signoff martos_tlb_933_pins.def]
+if {![file readable $pin_map]} {
+  fail "pin map $pin_map is missing"
+} elseif {[catch {read_pin_map $pin_map} map]} {
+  fail "pin map: $map"
+} else {
+  set moved {}
+  set farthest 0.0
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $map $name shape] || ![dict exists $map $name at]} {
+      lappend moved "$name (not in the map)"
+      continue
+    }
+    lassign [dict get $map $name shape] layer x1 y1 x2 y2
+    lassign [dict get $map $name at] x y
+    set pins [$bterm getBPins]
+    set boxes [expr {[llength $pins] == 1 ? [[lindex $pins 0] getBoxes] : {}}]
+    if {[llength $boxes] != 1} {
+      lappend moved "$name ([llength $pins] pins, [llength $boxes] shapes)"
+      continue
+    }
+    set box [lindex $boxes 0]
+    set got [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set want [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    incr compared
+    if {$got ne $want} {
+      set distance [expr {(abs([lindex $got 1] - [lindex $want 1]) + abs([lindex $got 2] - [lindex $want 2])) / $micron}]
+      set farthest [expr {max($farthest, $distance)}]
+      lappend moved [format "%s (%.3f um, %s)" $name $distance [lindex $got 0]]
+    }
+  }
+  set extra [expr {[dict size $map] - $compared}]
+  if {[llength $moved]} {
+    fail [format "%d ports differ from the pin map, up to %.3f um: %s" [llength $moved] $farthest [join [lrange $moved 0 4] ", "]]
+  } elseif {$extra > 0} {
+    fail "the pin map has $extra signal pins that the design does not"
+  } else {
+    pass "$compared ports where the pin map puts them"
+  }
+}
+
 # no signal above M7, and M8 and M9 carry only supplies
 set high 0
 set decoder [odb::dbWireDecoder]
