@@ -23,7 +23,7 @@ ORFS_RUN = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 ORFS = $(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(FLOW_VARIANT))
 
-.PHONY: closing sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts grt route final signoff release ci function early own-checks own-checks-final views ci-layout
+.PHONY: sources synth floorplan place check-place check-floorplan model formal ir-study bump-sources cts grt route final signoff release ci function early own-checks own-checks-final views ci-layout
 
 sources:
 	DESIGN_JSON=$(DESIGN_JSON) FLOW_CONFIG=$(FLOW_CONFIG) flow/sources.sh $(SOURCE_DIR) $(RESULTS_DIR) $(WORK_HOME)/keys/$(FLOW_VARIANT)
@@ -79,41 +79,16 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# the last violations of the routed database, mended in place: a hold buffer in front of each listed pin, and each
-# listed clock leaf buffer moved to the centre of its sinks, whose far pins it drove over the clock slew limit
-CLOSING_VARIANT := closing
-CLOSING_RESULTS := $(WORK_HOME)/results/asap7/martos_tlb/$(CLOSING_VARIANT)
-CLOSING_HOLD_PINS := u_imicro.victim[5]/SI
-CLOSING_CENTRE_BUFFERS := clkbuf_2_0__f_u_variable_size.stage_clk clkbuf_3_1__f_pclk_regs
-
-closing: final
-	mkdir -p $(CLOSING_RESULTS) $(WORK_HOME)/keys
-	key=$$(echo '$(CLOSING_HOLD_PINS) $(CLOSING_CENTRE_BUFFERS)' | cat - flow/eco_closing.tcl $(RESULTS_DIR)/6_final.odb | sha256sum | cut -d' ' -f1); \
-	if [ "$$(cat $(WORK_HOME)/keys/$(CLOSING_VARIANT) 2>/dev/null)" != "$$key" ]; then \
-		rm -f $(CLOSING_RESULTS)/5_route.odb $(CLOSING_RESULTS)/6_*; \
-		echo "$$key" >$(WORK_HOME)/keys/$(CLOSING_VARIANT); \
-	fi
-	$(MAKE) --no-print-directory $(CLOSING_RESULTS)/6_final.gds
-
-$(CLOSING_RESULTS)/5_route.odb:
-	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(CLOSING_VARIANT)) run RUN_SCRIPT=$(CURDIR)/flow/eco_closing.tcl RUN_LOG_NAME_STEM=5_closing \
-		ECO_DATABASE=$(RESULTS_DIR)/6_final.odb ECO_HOLD_PINS='$(CLOSING_HOLD_PINS)' ECO_CENTRE_BUFFERS='$(CLOSING_CENTRE_BUFFERS)'
-	cp $(RESULTS_DIR)/5_route.sdc $(CLOSING_RESULTS)/5_route.sdc
-
-# finishing as in the flow, with the same threshold-swap repair
-$(CLOSING_RESULTS)/6_final.gds: $(CLOSING_RESULTS)/5_route.odb
-	$(call ORFS_RUN,$(CURDIR),$(SOURCE_DIR),$(CLOSING_VARIANT)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
-
 SIGNOFF_OUT ?= build/signoff/martos_tlb
 SIGNOFF_JOBS ?= 8
 
 # --record renews runs/signoff.csv, which the record check compares later runs with
 SIGNOFF_FLAGS ?=
-FINAL_DATABASE := $(CLOSING_RESULTS)/6_final.odb
-FINAL_NETLIST := $(CLOSING_RESULTS)/6_final.v
+FINAL_DATABASE := $(RESULTS_DIR)/6_final.odb
+FINAL_NETLIST := $(RESULTS_DIR)/6_final.v
 
 # the own checks run even when the signoff command fails, and either failure fails the target
-signoff: closing
+signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks-final || status=1; \
@@ -148,7 +123,7 @@ bump-sources:
 # hand-off views
 VIEWS_DIR ?= build/views
 VIEWS_DATABASE ?= $(FINAL_DATABASE)
-VIEWS_GDS ?= $(CLOSING_RESULTS)/6_final.gds
+VIEWS_GDS ?= $(RESULTS_DIR)/6_final.gds
 PYTHON_EXE ?= python3
 
 # extract needs a detailed route. estimate uses the global route instead, so that the views can be tried on an earlier database.
@@ -171,7 +146,7 @@ VIEWS_RUN = $(ORFS) run \
 VIEWS_STA = $(VIEWS_RUN) OPENROAD_CMD='sta -no_init -exit'
 
 # each corner gets a session of its own, because with several corners loaded the fast model takes its clock to output from the slow corner
-views: closing
+views: final
 	mkdir -p $(VIEWS_DIR)
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_physical.tcl RUN_LOG_NAME_STEM=views_physical
 	$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/flow/views_constraints.tcl RUN_LOG_NAME_STEM=views_func VIEWS_MODE=func
@@ -273,7 +248,7 @@ place-repair: place
 PIN_DEF := signoff/martos_tlb_933_pins.def
 
 .PHONY: pin-def
-pin-def: closing
+pin-def: final
 	PIN_DEF_DATABASE=$(FINAL_DATABASE) PIN_DEF_SOURCE="release 1.1's final database" PIN_DEF_OUT=$(PIN_DEF) \
 		openroad -exit -no_init flow/pin_def.tcl
 

@@ -308,10 +308,8 @@ Flow
      - global route with repair, then detailed route
    * - ``make final``
      - fill, threshold-swap repair of the routed database (``flow/final_rc.tcl`` and ``flow/final_eco.tcl``), final report and GDS (``6_final.odb``, ``6_final.gds``, ``6_final.v``)
-   * - ``make closing``
-     - ``flow/eco_closing.tcl`` on the final database: a BUFx2 in front of each hold pin that the Makefile lists, and each listed clock leaf buffer moved to the centre of its sinks, with only those cells legalized and the touched nets routed again; then finishing as in ``make final``
    * - ``make signoff``
-     - ``signoff run`` on ``signoff/martos_tlb.toml``, then ``make own-checks-final``, on the database of ``make closing``
+     - ``signoff run`` on ``signoff/martos_tlb.toml``, then ``make own-checks-final``, on the database of ``make final``
    * - ``make own-checks-final``
      - ``scripts/xcheck`` on the final netlist, ``scripts/scan_shift``, ``scripts/vt_share`` and ``make check-floorplan`` on the final database, ``scripts/sensor_ir`` on the drop written by sign-off
 

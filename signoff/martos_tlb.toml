@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/martos_tlb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/martos_tlb/closing/6_final.odb"
-gds = "build/flow/results/asap7/martos_tlb/closing/6_final.gds"
+odb = "build/flow/results/asap7/martos_tlb/base/6_final.odb"
+gds = "build/flow/results/asap7/martos_tlb/base/6_final.gds"
 
 [power]
 workload = "test=workload"
@@ -46,58 +46,58 @@ says = "FAIL arbiter"
 [[fault]]
 name = "scan_enable_cut"
 build = "openroad -exit -no_init tests/cases/cut_scan_pin.tcl"
-command = "scripts/scan_shift build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "scripts/scan_shift build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "scan_shift: FAIL chain 3"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "spare_flop_used_scan"
 build = "openroad -exit -no_init tests/cases/use_spare_flop.tcl"
-command = "scripts/scan_shift build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "scripts/scan_shift build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "scan_shift: FAIL spare flop spare_00_sdfh_1 has D on _00891_"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "spare_flop_used_floorplan"
 build = "openroad -exit -no_init tests/cases/use_spare_flop.tcl"
-command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "FAIL spare flop spare_00_sdfh_1 has D on no tie-low net"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "all_slvt"
 build = "openroad -exit -no_init tests/cases/swap_to_slvt.tcl"
-command = "scripts/vt_share build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "scripts/vt_share build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "vt_share: FAIL SLVT"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "way_turned"
 build = "openroad -exit -no_init tests/cases/turn_way.tcl"
-command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "is turned MY R0 R0 R0"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "utilization_over"
 build = "openroad -exit -no_init tests/cases/raise_utilization.tcl"
-command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "is not within 6 points of 52%"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "signal_on_m8"
 build = "openroad -exit -no_init tests/cases/signal_on_m8.tcl"
-command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/closing/6_final.odb"
+command = "make check-floorplan CHECK_DATABASE=build/flow/results/asap7/martos_tlb/base/6_final.odb"
 says = "signal nets use M8 or M9"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 
 [[fault]]
 name = "sensor_drop_over"
 build = "python3 tests/cases/raise_sensor_drop.py tests/cases/sensor_nodes/VDD.voltage.csv"
-command = "scripts/sensor_ir --design build/flow/results/asap7/martos_tlb/closing/6_final.odb --ir tests/cases/sensor_nodes"
+command = "scripts/sensor_ir --design build/flow/results/asap7/martos_tlb/base/6_final.odb --ir tests/cases/sensor_nodes"
 says = "sensor_ir: FAIL worst drop at the sensor"
-needs = ["build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 release = true
 
 [[fault]]
@@ -105,5 +105,5 @@ name = "views_arc_dropped"
 build = "python3 tests/cases/drop_liberty_arc.py"
 command = "make views-readback"
 says = "FAIL martos_tlb_ss.lib has no setup arc from clk to if_req_ea[31] (rise)"
-needs = ["build/views/martos_tlb.lef", "build/views/martos_tlb.gds", "build/views/martos_tlb.v", "build/views/martos_tlb_ss.lib", "build/views/martos_tlb_tt.lib", "build/views/martos_tlb_ff.lib", "build/views/martos_tlb_ss.spef", "build/views/martos_tlb_tt.spef", "build/views/martos_tlb_ff.spef", "build/views/martos_tlb_func.sdc", "build/views/martos_tlb_shift.sdc", "build/flow/results/asap7/martos_tlb/closing/6_final.odb"]
+needs = ["build/views/martos_tlb.lef", "build/views/martos_tlb.gds", "build/views/martos_tlb.v", "build/views/martos_tlb_ss.lib", "build/views/martos_tlb_tt.lib", "build/views/martos_tlb_ff.lib", "build/views/martos_tlb_ss.spef", "build/views/martos_tlb_tt.spef", "build/views/martos_tlb_ff.spef", "build/views/martos_tlb_func.sdc", "build/views/martos_tlb_shift.sdc", "build/flow/results/asap7/martos_tlb/base/6_final.odb"]
 release = true

@@ -1,5 +1,5 @@
 # deliberate test bug: one pin of the 100th flop of chain 3 is left unconnected. SE (the default) stops that flop from shifting, and SI cuts the chain in two.
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/closing/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/base/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $database}]
 set pin [expr {[info exists ::env(PIN)] ? $::env(PIN) : "SE"}]
 read_db $database

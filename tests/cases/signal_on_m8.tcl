@@ -1,5 +1,5 @@
 # deliberate test bug: one signal net gets a wire segment on M8, which only the supply mesh may use
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/closing/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/base/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $database}]
 read_db $database
 

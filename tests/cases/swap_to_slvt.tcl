@@ -1,5 +1,5 @@
 # deliberate test bug: every RVT and LVT cell is swapped for its SLVT twin
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/closing/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/base/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $database}]
 read_db $database
 set db [ord::get_db]

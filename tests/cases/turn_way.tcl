@@ -1,5 +1,5 @@
 # deliberate test bug: way 2 of bank 1 is turned from MY to R0 in place, so its pins face away from its channel
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/closing/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/base/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $database}]
 read_db $database
 

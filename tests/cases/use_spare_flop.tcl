@@ -1,6 +1,6 @@
 # deliberate test bug: the D input of the first spare flop leaves its tie-low net for the QN net of a flop of the
 # design, as a metal fix would connect it, but the flop is still named and counted as a spare
-set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/closing/6_final.odb"}]
+set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/flow/results/asap7/martos_tlb/base/6_final.odb"}]
 set output [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : $database}]
 read_db $database
 set block [ord::get_db_block]
