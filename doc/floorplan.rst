@@ -215,7 +215,7 @@ No tool computes a functional patch, so such a change is written in points of th
 Spare cells
 -----------
 
-The flow adds spare cells for later metal-only fixes after detailed placement (``flow/spares.tcl``, with the mix and the clusters of ``flow/eco_spares.tcl``), so that the clock tree, the repairs and the router see them. Every other cell is locked while the spares are legalized. The clusters start on a grid of 9 by 3 over the core, each moved onto the nearest logic cell and dropped if none lies within 12 um, and a further cluster goes to the logic cell farthest from any cluster until every logic cell lies within 24 um of one. In release 1.2 the grid alone gives 21 clusters and reaches every logic cell within 21.0 um. Each cluster holds the cells below, in LVT, named ``spare_NN_KIND_N`` (``spare_07_nand2_2``, for example).
+The flow adds spare cells for later metal-only fixes after detailed placement (``flow/spares.tcl``, with the mix and the clusters of ``flow/eco_spares.tcl``), so that the clock tree, the repairs and the router see them. Every other cell is locked while the spares are legalized. The clusters start on a grid of 9 by 3 over the core, each moved onto the nearest logic cell and dropped if none lies within 12 um, and a further cluster goes to the logic cell farthest from any cluster until every logic cell lies within 24 um of one. In the second run of release 1.2 the grid alone gives 21 clusters and reaches every logic cell within 21.1 um. Each cluster holds the cells below, in LVT, named ``spare_NN_KIND_N`` (``spare_07_nand2_2``, for example).
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +243,7 @@ That is 24 spares a cluster and 504 in all, about 1.1% of the block's cells. The
 
 .. image:: ../runs/release_1_2_spares.png
 
-The map shows the 21 clusters of spare cells of release 1.2 highlighted over the placement (``flow/eco_pictures.tcl``, from the final database of the run in runs/release_1_2.rst).
+The map shows the 21 clusters of spare cells of release 1.2 highlighted over the placement (``flow/eco_pictures.tcl``, from the final database of the second run in runs/release_1_2.rst).
 
 A metal-only fix uses a spare of the nearest cluster. Its input pins are taken off the tie net and joined to the signals of the fix, its output is joined to the loads, and the nets touched are routed again. A spare flop gets its clock from the nearest leaf net of the clock tree of its domain, which adds one sink to that leaf, and the skew and hold of the new register must be judged at sign-off. Its SE pin goes to ``scan_en`` and its SI to the QN of the flop before it in a chain, with its own QN to the next flop's SI as well as to its loads. The project's scan checks (``scripts/scan_shift`` and ``make check-floorplan``) accept off the chains only a flop named as a spare whose D, SI, SE and CLK pins are all on tie-low nets and whose QN is open, so a spare flop in use that is left out of a chain fails them. A spare tie cell gives a new constant. The unused cells stay tied, and the spare cells that are used keep their names, so the next change record shows them.
 

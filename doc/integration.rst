@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Martos-TLB is delivered as one hard block, ``martos_tlb``, for each of the eight cores of the chip. This note collects what chip integration needs beyond the port list in doc/interface.rst and the floorplan in doc/floorplan.rst. Its figures and views are release 1.2's, a new run of the flow. They come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9612efe, which gave SIGNOFF FAIL with 27 checks passed and two failed (hold at FF, -3.8 ps on one scan input path, and clock pin slew at TT, 74.8 ps on 15 pins; signoff/pending), so release 1.2 is not signed off. ``make views`` wrote the views from the same final database. Not checked below lists what the sign-off and the project's own checks leave out.
+Martos-TLB is delivered as one hard block, ``martos_tlb``, for each of the eight cores of the chip. This note collects what chip integration needs beyond the port list in doc/interface.rst and the floorplan in doc/floorplan.rst. Its figures and views are release 1.2's, a new run of the flow at commit 3aebef9. They come from ``make signoff SIGNOFF_FLAGS=--record`` at commit db38db1, which gave SIGNOFF PASS with 29 checks passed, and ``make views`` wrote the views from the same final database. Not checked below lists what the sign-off and the project's own checks leave out.
 
 Release 1.2
 -----------
@@ -10,7 +10,7 @@ Release 1.2 changes one rule of the APB register map. The parity inject of CONFI
 
 A CONFIG write that sets the parity check enable (bit 0) from 0 to 1 purges both micro-TLBs at the ``clk`` edge that writes CONFIG, as a PID write does. Translations held in a micro-TLB are not checked for parity, so after such a write every translation that the block answers comes from a lookup that checked parity. A lookup in flight at that edge is answered, but its translation is not kept, and the purge restarts a sync's wait for the requests then held. A CONFIG write that keeps or clears the enable purges nothing. Software that turns checking on in traffic sees one second-level lookup for each page it uses next, at the latency of a micro-TLB miss.
 
-Release 1.2 is a new layout. Placement, clock tree and routing were made anew from the RTL, so the timing figures and the views are new, and views of release 1.1 should be replaced as a set. The pins are placed by the same script as in release 1.1, on the same edges and within the same spans, but the script orders them within their spans by the placement, so 224 of the 487 ports lie elsewhere than in release 1.1 (by up to 62 um, the APB read data most). A chip that was routed to release 1.1's pins must take the new pin positions from the LEF. The block carries 504 spare cells in 21 clusters for later metal-only fixes ("Martos-TLB floorplan, power grid and scan", Spare cells), with 63 tie cells. Their inputs are tied low and their outputs are open, and they appear in the netlist and the GDS under names that begin with ``spare_``. The 42 spare flops have their clock pins tied low and are on no scan chain, so a chip-level clock or scan check finds 42 flops without a clock, which it should accept by that name.
+Release 1.2 is a new layout. Placement, clock tree and routing were made anew from the RTL, so the timing figures and the views are new, and views of release 1.1 should be replaced as a set. The pins are release 1.1's: the flow places every signal pin where the committed pin map of release 1.1 puts it, on the same layer and with the same shape, and the project's floorplan check compares all 487 ports of the final database with that map. A chip routed to release 1.1's pins needs no new routes to them. The block carries 504 spare cells in 21 clusters for later metal-only fixes ("Martos-TLB floorplan, power grid and scan", Spare cells), with 63 tie cells. Their inputs are tied low and their outputs are open, and they appear in the netlist and the GDS under names that begin with ``spare_``. The 42 spare flops have their clock pins tied low and are on no scan chain, so a chip-level clock or scan check finds 42 flops without a clock, which it should accept by that name.
 
 Placement in the chip
 ---------------------
@@ -62,7 +62,7 @@ Each interface is budgeted from the mean clock arrival at the block's port regis
      - ``pclk``
      - 5 ns
 
-The block's budgets refer to the mean clock arrival at its port registers, so the chip balances its clock at the block's ``clk`` port against that arrival: 384.5 ps at SS, 288.1 ps at TT and 234.2 ps at FF after the port, and 179.4, 138.6 and 116.3 ps for ``pclk`` (doc/signoff_summary.rst, Clock tree). ``clk`` runs at 933 MHz (1071.8 ps) and ``pclk`` at 100 MHz, asynchronous to it. Every port is registered inside the block, and no combinational path runs from an input to an output. ``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the block. The block's timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the uncertainties of the specification (32 ps setup, 8 ps hold). Timing that involves an SRAM rests on the kit's typical-only SRAM views and is an estimate.
+The block's budgets refer to the mean clock arrival at its port registers, so the chip balances its clock at the block's ``clk`` port against that arrival: 365.7 ps at SS, 274.5 ps at TT and 223.7 ps at FF after the port, and 176.9, 136.3 and 114.0 ps for ``pclk`` (doc/signoff_summary.rst, Clock tree). ``clk`` runs at 933 MHz (1071.8 ps) and ``pclk`` at 100 MHz, asynchronous to it. Every port is registered inside the block, and no combinational path runs from an input to an output. ``rst_n`` and ``presetn`` are asynchronous and are synchronized inside the block. The block's timing is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with 5% OCV and the uncertainties of the specification (32 ps setup, 8 ps hold). Timing that involves an SRAM rests on the kit's typical-only SRAM views and is an estimate.
 
 Resets and modes
 ----------------
@@ -140,7 +140,7 @@ Views
 
 The platform's extraction rules hold a single RC set, so the three SPEF files carry the same extraction under the name of each corner.
 
-Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model would take its clock-to-output delays from the slow corner. The inputs are left undriven and the outputs unloaded while the models are written. A driving cell would add its delay on the clock port to every arc. OpenSTA sets the SDC's output load aside while it measures clock to output, but keeps the parasitics that it reduced with that load, and the table then adds the load again, so it would be counted twice. The models are nominal for their corner: they carry neither the 5% OCV derate nor the clock uncertainty, which the chip applies itself. The arcs include the block's clock insertion delay (322 to 502 ps at SS in the model of release 1.2), and each output has one clock-to-output table, the late one, so hold at a receiver outside the block is judged pessimistically. A clock-to-output table applies the external load at the output driver, without the resistance of the wire from the driver to the pin, so on the longest port wires it is a few picoseconds early against flat timing. When a model is read as a cell with an ideal clock, OpenSTA also subtracts the model's minimum clock tree delay from the setup requirement, which makes setup into the block about that much too strict. The SDCs' port budgets refer to a register clock pin inside the block, so they are meant to be read with this netlist.
+Each timing model is written in a session that has only its own corner loaded, because with several corners loaded the fast model would take its clock-to-output delays from the slow corner. The inputs are left undriven and the outputs unloaded while the models are written. A driving cell would add its delay on the clock port to every arc. OpenSTA sets the SDC's output load aside while it measures clock to output, but keeps the parasitics that it reduced with that load, and the table then adds the load again, so it would be counted twice. The models are nominal for their corner: they carry neither the 5% OCV derate nor the clock uncertainty, which the chip applies itself. The arcs include the block's clock insertion delay (309 to 471 ps at SS in the model of release 1.2), and each output has one clock-to-output table, the late one, so hold at a receiver outside the block is judged pessimistically. A clock-to-output table applies the external load at the output driver, without the resistance of the wire from the driver to the pin, so on the longest port wires it is a few picoseconds early against flat timing. When a model is read as a cell with an ideal clock, OpenSTA also subtracts the model's minimum clock tree delay from the setup requirement, which makes setup into the block about that much too strict. The SDCs' port budgets refer to a register clock pin inside the block, so they are meant to be read with this netlist.
 
 Read-back
 ~~~~~~~~~
@@ -190,7 +190,7 @@ The flat design is timed as the models are written, with its inputs undriven and
      - 5 ps
      - the model adds the load at the output driver, without the port wire's resistance that the flat design sees between driver and load
 
-On the final database of release 1.2, ``make views`` wrote every view and its read-back passed all 28 checks, with the 40 compared arcs of each corner in agreement. The largest difference at each corner is a clock-to-output arc of ``fab_sync_ack`` at the SDC's output load, with the model early, which differs from the flat timing by 3.2 ps at SS, 3.6 ps at TT and 4.0 ps at FF. The netlist holds 46,856 instances (18 of them macros, and 567 of them the spare and tie cells) and 487 ports, as the database does. The sensor's own views are kept in ``views/`` and ``models/``.
+On the final database of release 1.2, ``make views`` wrote every view and its read-back passed all 28 checks, with the 40 compared arcs of each corner in agreement. The largest difference at each corner is a clock-to-output arc at the SDC's output load, with the model early, which differs from the flat timing by 1.85 ps at SS (``fab_sync_ack``), 1.86 ps at TT and 2.16 ps at FF (``apb_prdata[31]``). The netlist holds 48,228 instances (18 of them macros, and 567 of them the spare and tie cells) and 487 ports, as the database does. The sensor's own views are kept in ``views/`` and ``models/``.
 
 Not checked
 -----------

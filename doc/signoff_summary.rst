@@ -1,7 +1,7 @@
 Timing and IR summary
 =====================
 
-Every figure below is release 1.2's, a new run of the flow from the RTL of release 1.2, in which placement, clock tree and routing are all new. They come from ``make signoff SIGNOFF_FLAGS=--record`` at commit 9612efe on the final database of that run (runs/release_1_2.rst). Its verdict was SIGNOFF FAIL with 27 checks passed (not applicable: frozen, antenna, rebuilt, levels, record) and two failed: hold at FF in both modes (-3.8 ps on one endpoint) and the clock pin slew at TT (74.8 ps on 15 pins), both listed in signoff/pending. The project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on that database. Release 1.2 is therefore not signed off. Release 1.1's figures, where they are compared below, come from its own recorded sign-off. "Martos-TLB integration notes", Not checked, lists what the checks leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates. The drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
+Every figure below is release 1.2's, the second new run of the flow from the RTL of release 1.2, with the pins of release 1.1's pin map (runs/release_1_2.rst, Second run). The figures come from ``make signoff SIGNOFF_FLAGS=--record`` at commit db38db1 on the final database of that run, whose verdict was SIGNOFF PASS with 29 checks passed (not applicable: frozen, antenna, rebuilt, levels, record), and the project's own checks (xcheck, scan_shift, vt_share, check-floorplan, sensor_ir) passed on the same database. The figures by interface and at the sensor come from ``scripts/port_slack`` on that database with sign-off's libraries, parasitics and constraints. Release 1.1's figures, where they are compared below, come from its own recorded sign-off. "Martos-TLB integration notes", Not checked, lists what the checks leave out. Timing is sign-off's own, with parasitics extracted from the routed database, 5% OCV, 32 ps of setup and 8 ps of hold uncertainty. Paths that touch an SRAM use the kit's typical-only SRAM views with a 10% derate and are estimates. The drop and the power use the SRAMs' Liberty power plus the specified macro power and are estimates as well.
 
 Setup and hold
 --------------
@@ -15,37 +15,37 @@ Setup and hold
      - Hold
      - Worst hold path
    * - func, SS
-     - +5.2
-     - ``u_ls0_port.lookup_ea[15]`` to ``u_ls0_port.g_slot[4].data[4]``
-     - +15.1
-     - ``u_if_port.g_slot[1].data[33]`` to ``u_if_port.g_slot[3].data[16]`` (SI)
+     - +9.3
+     - ``u_ls1_port.lookup_ea[28]`` to ``u_ls1_port.rsp_rpn[9]``
+     - +15.7
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
    * - func, TT
-     - +208.2
+     - +220.2
      - ``fab_valid`` to ``u_invalidate.u_fabric_gate.u_icg`` (ENA)
-     - +4.9
-     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
+     - +12.1
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
    * - func, FF
-     - +288.1
+     - +295.7
      - ``fab_valid`` to ``u_invalidate.u_fabric_gate.u_icg`` (ENA)
-     - -3.8
-     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
+     - +4.7
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
    * - shift, SS
-     - +48.5
-     - ``u_apb.hold_index[0]`` to ``u_dmicro.entry_valid[4]``
-     - +15.1
-     - ``u_if_port.g_slot[1].data[33]`` to ``u_if_port.g_slot[3].data[16]`` (SI)
+     - +105.7
+     - ``u_apb.hold_index[2]`` to ``u_dmicro.entry_valid[1]``
+     - +15.7
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
    * - shift, TT
-     - +370.8
-     - ``u_apb.hold_index[0]`` to ``u_dmicro.entry_valid[4]``
-     - +4.9
-     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
+     - +375.1
+     - ``u_apb.hold_index[2]`` to ``u_dmicro.entry_valid[4]``
+     - +12.1
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
    * - shift, FF
-     - +544.0
-     - ``u_apb.hold_index[0]`` to ``u_ls1_port.fence_busy``
-     - -3.8
-     - ``scan_in[0]`` to ``u_imicro.victim[5]`` (SI)
+     - +523.3
+     - ``u_apb.hold_index[2]`` to ``u_dmicro.entry_valid[4]``
+     - +4.7
+     - ``fab_addr[30]`` to ``u_invalidate.fab_addr_held[30]``
 
-Output setup from the block's registers to its ports has +119.7 ps or more at SS (``u_if_port.parity_exception`` to ``exc_parity``), and recovery of the reset synchronizers 608.7 ps. The flow's final step swapped the threshold flavour of 88 cells on the routed database, 87 of them in three rounds of timing repair and one a driver of a net over the slew limit, and it left one hold endpoint under its 3 ps target. That one endpoint is the hold miss at FF in the table above. The closing change of ``make closing`` (a hold buffer in front of it, and two clock leaf buffers moved to the centre of their sinks) has not yet been carried to a sign-off.
+Output setup from the block's registers to its ports has +190.2 ps or more at SS (``u_core_reset_sync.second_stage`` to ``fab_ready``), and recovery of the reset synchronizers 297.1 ps. The worst setup path at SS is a data micro-TLB hit path of ``ls1``, as in earlier releases. The flow's final step swapped the threshold flavour of 87 cells on the routed database in four rounds of timing repair, and left no setup endpoint under its +5 ps target and no hold endpoint under its +3 ps target. No change was made to the routed database after the flow.
 
 Ports
 -----
@@ -62,24 +62,24 @@ Each budget is counted from the mean clock arrival at the port registers. The sl
      - Hold FF
    * - ``if_*``, ``ls0_*``, ``ls1_*``
      - 375 ps
-     - +98.0
-     - +23.4
-     - +7.8
+     - +49.8
+     - +47.6
+     - +14.5
    * - ``cmd_*``, ``exc_*``
      - 480 ps
-     - +119.7
-     - +51.9
-     - +8.8
+     - +204.0
+     - +73.0
+     - +23.4
    * - ``fab_*``
      - 535 ps
-     - +75.2
-     - +31.1
-     - +8.6
+     - +81.8
+     - +15.7
+     - +4.7
    * - ``apb_*``, ``sensor_alarm``
      - 5 ns
-     - +4307.6
-     - +34.3
-     - +8.8
+     - +4311.1
+     - +45.9
+     - +11.9
 
 Clock tree
 ----------
@@ -92,19 +92,19 @@ Clock tree
      - TT
      - FF
    * - mean arrival of ``clk`` at its port registers
-     - 384.5 ps
-     - 288.1 ps
-     - 234.2 ps
+     - 365.7 ps
+     - 274.5 ps
+     - 223.7 ps
    * - worst port register from that mean (limit 53.6 ps)
-     - 37.8 ps
-     - 31.2 ps
+     - 35.2 ps
+     - 30.3 ps
      - 28.1 ps
    * - mean arrival of ``pclk`` at its port registers
-     - 179.4 ps
-     - 138.6 ps
-     - 116.3 ps
+     - 176.9 ps
+     - 136.3 ps
+     - 114.0 ps
 
-The clock tree was built anew in this run. The widest spread of ``clk`` arrivals over all registers is 69.1 ps, and the worst clock pin slew at TT is 74.8 ps against the limit of 60 ps, on 15 of 7,194 clock pins: 10 behind the ``stage_clk`` leaf buffer of ``u_variable_size``, which sits at the west end of its sinks, and 5 at up to 60.5 ps behind a ``pclk`` leaf buffer. The 42 spare flops have their clock pins tied low and are not on the tree. The worst port register is ``u_ls1_port.lookup_valid``. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them. The set-associative and variable-size read paths close with that delay in the setup figures above.
+The clock tree was built anew in this run, with every leaf buffer of two sinks or more that stood over 10 um from the centre of its sinks moved there before repair (96 buffers). The widest spread of ``clk`` arrivals over all registers is 58.7 ps, and the worst clock pin slew at TT is 34.7 ps against the limit of 60 ps (``u_arbiter.refill_rpn[64]``). The 42 spare flops have their clock pins tied low and are not on the tree. The worst port register is ``u_ls1_port.rsp_rpn[21]``. Each SRAM clock pin has a buffer of its own, which clocks the SRAMs later than the registers around them. The set-associative and variable-size read paths close with that delay in the setup figures above.
 
 Sensor interface
 ----------------
@@ -118,14 +118,14 @@ The sensor's ``start`` and ``trim`` inputs carry their 150 ps setup and 30 ps ho
      - SS
      - FF
    * - setup into ``start`` and ``trim``
-     - +9548.0
-     - +9687.2
+     - +9649.7
+     - +9731.5
    * - hold into ``start`` and ``trim``
-     - +51.2
-     - +9.2
+     - +59.6
+     - +12.8
    * - codes into the APB registers, setup
-     - +9054.9
-     - +9298.3
+     - +9067.7
+     - +9304.7
 
 Static drop
 -----------
@@ -167,18 +167,18 @@ Power, size and utilization
    * - Figure
      - Value
    * - power at the workload, TT
-     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 3.0)
+     - 74.1 mW (internal 46.1, switching 1.8, leakage 4.4, clock 2.9)
    * - cells without fill, tap and decap
-     - 46,838 (504 spare cells and 63 tie cells among them), with 7,194 clocked registers
+     - 48,210 (504 spare cells and 63 tie cells among them), with 7,194 clocked registers
    * - cells synthesized from the RTL of release 1.2
      - 38,837
    * - SLVT share
-     - 11.8% (5,526 of 46,838 cells), limit 35%
+     - 11.1% (5,332 of 48,210 cells), limit 35%
    * - standard cell area
-     - 6,911 um2
+     - 7,003 um2
    * - utilization of the core
-     - 55.9%
+     - 56.3%
    * - die
      - 308.605 by 80.391 um, 24,809 um2 (goal at most 24,810)
    * - signal wire
-     - 464,063 um, 560,273 vias, no wire above M7
+     - 467,000 um, 572,403 vias, no wire above M7

@@ -30,7 +30,7 @@ export DIE_AREA = 0 0 308.605 80.391
 export CORE_AREA = 2.16 2.16 306.396 78.03
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_flops.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan_post.tcl
-# the pins come from the committed pin map at the floorplan, as a footprint, so the flow's own pin placement is left out
+# the pins come from the committed pin map at the floorplan, as a footprint, so the flow's own pin placement finds none to place
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl

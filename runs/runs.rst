@@ -215,3 +215,14 @@ Every run uses ORFS on ASAP7 with 8 threads (detailed routing of the first pass 
      - not reached
      - not reached
      - :doc:`release_1_2`
+   * - release 1.2, second run
+     - RTL of 69719d1, 24 entries, pins from the pin map, clock leaf buffers centred, 15 ps hold margin at global route (3aebef9)
+     - GDS at 3aebef9; ``make signoff`` at db38db1 SIGNOFF PASS (29 checks passed)
+     - +9.3 at sign-off (SS)
+     - 0 at sign-off
+     - +4.7 at FF, +15.7 at SS (sign-off)
+     - 0
+     - 0; sign-off routing, DRC and LVS passed
+     - 38,855 synthesized, 48,210 placed in sign-off's count
+     - 7,003 without macros (sign-off figure)
+     - :doc:`release_1_2`
